@@ -1,0 +1,139 @@
+Plan review
+===========
+
+The plan was reviewed twice before design work by reviewers who had only the statement of work and the plan.
+They worked concrete cases through it and reported only faults they could show. The table keeps each failing
+case, the fix that went into the plan, and the testbench run (``+test=NAME`` of ``tb/oxpecker_lfa_tb.sv``) or
+flow run that covers it. Runs and their results are listed in ``runs/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Reads return 7 cycles after issue with no stall, so an egress credit must be owned from issue. The credit
+       loop is then about 13 cycles, and 8 credits give 8/13 x 32 = 19.7 bytes a cycle, below the 24.05 that
+       incompressible 4 KB blocks need (4104 bytes every 171 cycles).
+     - high
+     - One credit reserved per funnel input at issue and two for the end mark, 16-entry egress FIFO, 16
+       credits.
+     - ``incompressible``, ``egress_stall`` (``eg_ready`` low for 1,000 cycles mid-block)
+   * - R2
+     - Dealing one block per lane sends every 4096-byte block of 4500-byte frames to lanes 0 and 2, which then
+       need 10.9 bytes a cycle through 8-byte ports. The engine is held to about 17.6 bytes a cycle.
+     - high
+     - Blocks are dealt in turns of at least 4096 raw bytes, and the sequencer follows the same rule.
+     - ``workload`` (4500 and 13,000-byte frames, FIGURE raw_bytes_per_cycle), ``same_lane``
+   * - R3
+     - (L 4, M 3, O 2) then (L 13, M 0) in a 20-byte block passed every listed check, yet its match nibble
+       would be 3 - 4. A middle sequence with M 0 fails the same way, a literal reading of "offset 1 or more"
+       flags every last sequence, a missing ``raw_last`` wraps the row address, and a literal length past
+       ``raw_last`` hangs the lane.
+     - high
+     - Full sequence rules, bounded lengths, each stream drained to its own last flag, the block stored raw
+       with a sticky error bit.
+     - ``violations`` (one block per rule, raw block and STATUS bit checked)
+   * - R4
+     - A core reset in mid-traffic restarted the sequencer at lane 0 while the matchers carried on, and a block
+       sent in the first cycle after reset went out with reset-value header fields while the APB registers held
+       other values.
+     - medium
+     - The matchers are reset with the core. After a core reset the core fetches the full configuration and
+       holds matcher ready low until it has it.
+     - ``core_reset`` (programmed dictionary ID, block offered in the first cycle after reset)
+   * - R5
+     - (L 0, M 4) sequences are limited to 16 bytes a cycle by one sequence per cycle, (L 7, M 4) sequences at
+       6 literal bytes a cycle give 22, and a sequence with 16 run bytes does not fit the 16-byte row assembly
+       path in one cycle.
+     - medium
+     - The condition for 24 bytes a cycle is stated (sequences of 6 raw bytes or more on average), the
+       literal width is chosen by measured rate, and the encoder spills run bytes into further cycles.
+     - ``workload`` figure, ``sizes`` (long run lengths)
+   * - R6
+     - Lanes flush with the die edge left no top-level rows for the matcher port buffers.
+     - medium
+     - 15 um strips of top rows along the west and east edges, die about 440 x 346 um.
+     - top placement, floorplan check in CI
+   * - R7
+     - Ports kept handshaking for several edges after a reset pin fell (matcher ready for four edges,
+       ``eg_valid`` for two, an APB transfer while ``presetn`` was low).
+     - low
+     - The interface specification gives the edge counts (E5 for the core, P3 for APB), and the handshake
+       outputs are low from that edge.
+     - ``core_reset``, ``apb_reset`` (edges counted at every port)
+   * - R8
+     - "Code 4 to 7" for BD read as 0x04 gives a header that decoders reject and a different header checksum.
+     - low
+     - BD holds the code in bits 6:4, and the default header 04 22 4D 18 70 40 AD is given once.
+     - header bytes checked in every run, ``config``
+   * - R9
+     - The SRAM Liberty is a typical view only, and sign-off derates such instances by 10%, not 5%.
+     - low
+     - 10% derate on the SRAMs in every mode, and SRAM figures marked as estimates.
+     - signoff ``sdc`` check
+   * - R10
+     - Top M6 straps over the packer would short the packer's own M6.
+     - low
+     - M6 straps only over lanes and channels, M7 drops onto the packer's M6 supply pins.
+     - signoff ``routing`` and ``lvs`` at the top
+   * - R11
+     - A spine cannot carry 1,024 read wires to its foot.
+     - low
+     - The 4:1 AND-OR is placed along the spine at the SRAM pin rows.
+     - lane global route overflow and congestion map
+
+One point was raised and not taken. The egress output registers sit far from the clock pin, and the tree
+latency looked as if it would eat the 305 ps inside budget. Port budgets count from the mean clock arrival at
+the registers, so insertion delay cancels, and those registers only need to lie within the sign-off skew window
+of the mean.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With two block slots a lane, 4100-byte frames of 6-byte sequences give each lane a 4-byte block and a
+       4096-byte block a turn. The next turn's short block takes a slot, so the next 4096-byte block can only
+       start filling once the previous one has been read, and a turn takes 683 + 130 cycles: 20.2 bytes a
+       cycle.
+     - high
+     - Each copy is a ring of 256 rows with four block descriptors, rows interleaved over the copy's four
+       SRAMs so that a row write meeting a packer read waits one cycle.
+     - ``short_frames`` (rate printed)
+   * - S2
+     - The sequencer applied the dealing rule to stored sizes while the matchers count raw bytes. Blocks that
+       encode to 2000 bytes kept the sequencer on lane 0 and put the frame out of order.
+     - high
+     - The descriptor carries ``blk_raw_size``, and the sequencer deals by it.
+     - ``same_lane`` (64 KB frame of blocks that encode to about 2000 bytes)
+   * - S3
+     - A matcher that streams raw bytes while it searches, and sends a block's only sequence after its last
+       raw byte, deadlocks with the lane once the raw queue is full.
+     - medium
+     - The interface requires each sequence to be offered without waiting for its raw bytes to be accepted,
+       and neither stream's valid to depend on the other's progress.
+     - ``stalls`` (independent random stalls, sequences offered well before and after their bytes)
+   * - S4
+     - With 4500-byte frames, a lane can hold the frame's 404-byte block A and the next 4096-byte block B. A
+       consumer that acts on ``blk_valid`` takes A twice, and one that waits for ``blk_valid`` to fall can hang,
+       because the lane may show B right after A.
+     - high
+     - ``blk_tag`` toggles for each new block, and the sequencer and the packer take a descriptor only when its
+       tag differs from the last one they took from that lane.
+     - ``same_lane`` (4500-byte frames)

@@ -1,0 +1,257 @@
+Oxpecker-LFA design plan
+========================
+
+Oxpecker-LFA turns the output of four LZ4 matchers into one stream of LZ4 frames for a 200 GbE port of a
+SmartNIC compression engine. Each matcher hands its lane a block of up to 4 KB as raw bytes plus the sequences
+that describe it. The lane encodes the block, keeps both the raw and the encoded copy in SRAM, hashes both, and
+keeps the smaller one. The packer reads the finished blocks in frame order and packs them, with their size and
+checksum words, into 32-byte egress words. The top adds the frame header and end mark, drives the egress port
+and holds the APB registers.
+
+The design is built in ASAP7 at 1.0421 GHz (959.6 ps) with the kit's ``fakeram7_64x256`` SRAM (64 words of 256
+bits, 33.25 x 46.8 um, single port, every pin on one 46.8 um edge on M4). What is seen at the ports and
+registers is specified in ``doc/interface.rst``, and the review findings are in ``doc/design_review.rst``.
+
+Rates
+-----
+
+The port carries 24 raw bytes a cycle, so a 4096-byte block arrives every 4096 / 24 = 171 cycles, and each of
+the four lanes must finish one every 684 cycles. A lane takes at most 8 raw bytes a cycle, so it ingests a
+4096-byte block in 512 cycles at best, which leaves a margin of 25% over the average rate. The egress carries up
+to 32 bytes a cycle. An incompressible block leaves as 4104 bytes (size word, data and checksum), which needs
+4104 / 171 = 24.0 bytes a cycle, and the packer spends 128 + 2 = 130 of the 171 cycles on it.
+
+The engine reaches 24 raw bytes a cycle when the sequences cover at least 6 raw bytes each on average. Each
+lane handles one sequence a cycle, so four lanes at 6 bytes a sequence give exactly 24. Shorter sequences lower
+the rate in proportion: 4-byte matches alone give 16.
+
+Levels and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 14 18 28
+
+   * - Level
+     - Instances
+     - Planned cells
+     - Macros
+     - Layers
+   * - ``lfa_lane``
+     - ``u_lane0`` to ``u_lane3``
+     - 21,000 each
+     - 8 ``fakeram7_64x256``
+     - M1 to M5
+   * - ``lfa_packer``
+     - ``u_packer``
+     - 23,000
+     - none
+     - M1 to M6
+   * - ``oxpecker_lfa``
+     - top
+     - 12,000 own
+     - 5 partitions
+     - M1 to M7, power on M8 and M9
+
+SRAMs, clock gates and synchronizers sit behind the wrappers ``lfa_sram``, ``lfa_clock_gate`` and ``lfa_sync``.
+The literal bytes a lane copies per cycle are set by ``LIT_BYTES`` in ``lfa_pkg``.
+
+Lane
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Unit
+     - Function
+   * - ``lfa_ingest``
+     - skid buffers on both matcher inputs, raw byte queue
+   * - ``lfa_seq_check``
+     - sequence rules, drain and raw fallback
+   * - ``lfa_encoder``
+     - token, literal-length run, literals, little-endian offset, match-length run; skips the matched bytes
+   * - ``lfa_row_assembly``
+     - raw beats into 32-byte raw rows, encoder bytes (up to 16 a cycle) into 32-byte encoded rows
+   * - ``lfa_xxhash`` (two)
+     - streaming xxHash32 over the raw rows and over the encoded rows, 16 bytes every two cycles each
+   * - ``lfa_slots``
+     - ring pointers of both copies, four block descriptors, release
+   * - ``lfa_bank``
+     - eight SRAM wrappers, row write ports, the lane's part of the read pipeline and its AND-OR read muxes
+
+Each copy of a lane's blocks is a ring of 256 rows (8 KB) in four SRAMs, raw in SRAMs 0 to 3 and encoded in
+SRAMs 4 to 7. Ring row i lives in SRAM i mod 4 at address i div 4. A block takes only the rows it needs, so a
+4-byte block takes one row of each copy, and up to four blocks can be held. With two fixed slots a lane, a
+frame that ends in a short block would stall the next 4096-byte block until the packer had read the previous
+one (second review, S1). The ring holds a 4096-byte block being read, a short block and the next 4096-byte block
+filling, less one row, and the filling block reaches its last row long after the packer has finished reading.
+
+The packer's reads have no handshake, so a read always wins its SRAM. Rows are interleaved over the four SRAMs,
+and the packer reads one row a cycle in ring order, so a row write that meets a read waits exactly one cycle.
+Raw rows come at most every four cycles and encoded rows at most every two, so one cycle of wait is absorbed by
+a row buffer.
+
+The encoder handles one sequence a cycle when its token, literals, offset and run bytes fit in the 16 bytes that
+row assembly takes a cycle, and spills the rest into following cycles. It copies up to ``LIT_BYTES`` literals a
+cycle.
+
+Packer
+~~~~~~
+
+The packer takes commands from the top (HEADER with its bytes, BLOCK from lane n, END) into a four-entry
+queue. For BLOCK it takes the lane's descriptor, inserts the size word, issues one row read a cycle, inserts the
+checksum and releases the block. The funnel packs every byte into 32-byte words across block boundaries and
+closes each frame with a word flagged last.
+
+Each funnel input can complete at most one word, because an input holds at most 32 bytes and the funnel holds
+fewer than 32 between words. The packer therefore reserves one egress credit for every input when it issues the
+read or the insert, and two for the end mark, which can complete a word and then close the frame's short word.
+The credit loop is about 13 cycles: read issue, 7 cycles to the crossbar, the funnel, the packer's output
+register, the top's slice, the FIFO and the credit's way back. With 16 credits the packer can keep 16 / 13 x 32
+= 39 bytes a cycle in flight, more than the egress carries, with room for one more slice. Eight credits would
+give 19.7 bytes a cycle (first review, R1).
+
+Read pipeline
+~~~~~~~~~~~~~
+
+The packer schedules reads with no return handshake, so every SRAM's read takes exactly 7 cycles from the
+packer's request register to its crossbar output register. Each stage is a register at a planned place (the
+table in ``doc/interface.rst``). Near and far SRAMs go through the same registers, so their latencies match by
+construction. A far SRAM's stages spend their cycles on the wire across the lane and the channel, and a near
+one's on the AND-OR logic.
+
+Top
+~~~
+
+The top holds the block sequencer, the header unit, the egress path, the APB slave and register file, and the
+reset synchronizers. The sequencer deals by the blocks' raw sizes, exactly as the matchers do, and takes a
+lane's descriptor only when its tag is new (second review, S2 and S4). The header unit latches the
+configuration when a frame's first block is found ready and computes the header checksum with a small xxHash32
+engine. The egress path is the packer's output register, one register slice in the central column, and a
+16-entry FIFO with the output register at the north edge. Only the output register's load enable depends on
+``eg_ready``.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 959.6 ps in func, 10 ns in shift
+     - lanes, packer, top datapath
+   * - ``pclk``
+     - 10 ns in both modes
+     - APB slave and register file
+
+Uncertainty is 29 ps for setup and 8 ps for hold, with 5% on-chip variation on cells and nets and 10% on the
+SRAMs, whose Liberty is a typical view only. Figures that rest on that view are estimates. ``pclk`` and ``clk``
+are asynchronous. The configuration crosses by a four-phase request and acknowledge handshake with held data,
+and status by a four-phase snapshot handshake.
+
+Both resets are synchronized in the top, and every flop then has a synchronous reset, because ASAP7 has no scan
+flop with an asynchronous reset. The core reset passes a distribution register in the top and a register at
+each level's edge, so every core flop resets at the same edge (E5 in ``doc/interface.rst``).
+
+In shift mode ``scan_en`` is 1, ``clk`` and ``pclk`` run at 100 MHz, and every clock gate passes the clock.
+Chains hold at most 300 flops, use one clock each, stay inside one level and never end on a synchronizer's first
+stage.
+
+The clock enters on the south edge below the central column and runs up the column to a balanced top tree. The
+tree drives the five partition clock pins and the top's own registers, so that registers on both sides of
+every partition edge see the same mean arrival. Each partition builds its own tree to one common insertion delay
+target. The SRAM clock pins hang on the lane's register tree about 60 ps early, because the SRAM's 50 ps hold
+time would otherwise cost several hold buffers on each of its 264 inputs.
+
+Floorplan
+---------
+
+Utilization is standard-cell plus macro area over core area on the scan netlist at floorplan, as OpenROAD's
+``initialize_floorplan`` computes it.
+
+Lane
+~~~~
+
+The eight SRAMs cover 8 x 33.25 x 46.8 = 12,449 um2. With 21,000 cells at about 0.12 um2 (2,520 um2), 53%
+gives a lane of (12,449 + 2,520) / 0.53 = 28,243 um2. The SRAMs form two rows along the lane's outer edge, each
+row [raw MY][spine][raw R0][enc MY][spine][enc R0], so that every pin edge faces a spine and the SRAMs' backs
+abut. With 19 um spines a row is 4 x 33.25 + 2 x 19 = 171 um wide, and two rows are 93.6 um tall. The logic band
+below them takes the rest, so the lane is about 171 x 167 um (aspect 1.02). The raw spine carries the raw write
+bus and its 4:1 read AND-OR, the encoded spine the encoded ones. The AND-OR is placed along the spine at the
+SRAMs' pin rows, because 1,024 read wires gathered at the foot of a spine would need more vertical tracks than
+the spine has (first review, R11).
+
+The matcher port sits on the west edge of the logic band, and the read port at the band's east end, in the
+part of the edge that faces the packer (lane y 0 to 54 um). The four lanes are placed mirrored, so every read
+port faces the packer and every matcher port faces the die edge.
+
+Packer and top
+~~~~~~~~~~~~~~
+
+With about 23,000 cells (2,760 um2), 52% gives a packer of 5,300 um2, about 44 x 120 um. Its long edges carry
+two lanes' read ports each, over 500 pins an edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Block
+     - Outline (um)
+     - Place in the top (south-west origin)
+   * - top
+     - 440 x 346 (1.27:1)
+     - 
+   * - lane
+     - 171 x 167
+     - ``u_lane0`` (15, 179) R0, ``u_lane1`` (15, 0) MX, ``u_lane2`` (254, 179) MY, ``u_lane3`` (254, 0) R180
+   * - packer
+     - 44 x 120
+     - (198, 113)
+
+The width adds up as 15 + 171 + 12 + 44 + 12 + 171 + 15 = 440 um: a 15 um strip of top rows at each die edge
+for the matcher port buffers (rows under 14 um get no taps, first review R6), the lanes, two 12 um channels
+and the central column. The height is 167 + 12 + 167 = 346 um, and the packer is centred on it. The central
+column holds the top's egress logic north of the packer and the sequencer, header and APB logic south of it.
+Egress pins sit on the north edge above the column, APB and scan pins on the south edge.
+
+Power
+-----
+
+Each lane has M1/M2 rails and M5 straps over its SRAMs, joined to the SRAMs' M4 supply pins, and its supply pins
+on M5. The packer's grid ends on M6. The top adds M6 straps over the lanes and channels only, because the packer
+owns M6 (first review, R10), M7 straps everywhere dropping onto the packer's M6 supply pins, and an M8/M9 mesh
+fed from bumps on a 50 um grid for each rail. The static IR-drop limit of 3% is shared as 1.0% inside each
+partition and 2.0% at the top, because their drops add. Each SRAM is taken at 3 mW.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Figure
+   * - period after setup uncertainty
+     - 959.6 - 29 = 930.6 ps, with 5% OCV on cells and nets
+   * - matcher ports
+     - 432 ps outside, the rest (about 500 ps) for the top wire and the lane's edge register
+   * - egress outputs and ``eg_ready``
+     - 624 ps outside, 930.6 - 624 = 306.6 ps inside for the north-edge registers, counted from the mean clock
+       arrival
+   * - APB
+     - 5 ns outside of 10 ns
+   * - scan ports in shift
+     - 5 ns outside of 10 ns
+   * - partition edges
+     - 40% of the period in the driving partition (384 ps), 20% in the channel (192 ps), 40% in the
+       receiving one (384 ps)
+   * - SLVT
+     - at most 25% of cells at each level
+   * - IR drop
+     - 1.0% in each partition, 2.0% at the top
