@@ -191,7 +191,9 @@ copy and match skip stops at ``raw_last``. A block that reaches 4096 raw bytes w
 4096 bytes, and the raw bytes that follow up to ``raw_last`` are dropped. The block's frame end is always the
 ``raw_frame_end`` of its ``raw_last`` beat. The frame stays valid whatever the matcher sends.
 
-A beat with ``raw_bytes`` of 0 or above 8 breaks a rule, and the lane keeps min(``raw_bytes``, 8) of its bytes.
+The lane takes 8 bytes from every beat except a ``raw_last`` beat with ``raw_bytes`` of 1 to 8, which gives
+``raw_bytes`` bytes. A beat with ``raw_bytes`` outside the rules therefore still gives 8 bytes, and the block
+breaks a rule.
 ``raw_frame_end`` on a beat without ``raw_last`` is ignored, and so are data bytes at and above ``raw_bytes``.
 The lane pairs its n-th block on the raw stream (up to the n-th ``raw_last``) with its n-th group of sequences
 (up to the n-th ``seq_last``), so a rule broken on one stream never shifts the blocks that follow.

@@ -80,7 +80,7 @@ class Block:
     raw holds every byte the matcher sends for the block, so a block longer than 4096 bytes models a
     raw_last that comes too late. sequences are (literal length, match length, offset) and the final one
     carries seq_last. faults change the beats without changing the bytes:
-      beat_bytes: {beat index: raw_bytes value} for beats before the last, which carry min(value, 8) bytes
+      beat_bytes: {beat index: raw_bytes value} for beats before the last; the lane still takes 8 bytes
       seq_last_late: the final sequence goes without seq_last, and an empty item (0, 0, 0) carries it
       frame_end_noise: raw_frame_end is also set on every beat before raw_last
       data_noise: byte lanes above raw_bytes carry 0xA5 instead of zero
@@ -230,12 +230,19 @@ class StoredBlock:
     checksum: int
 
 
+def beat_count(beat):
+    # only a raw_last beat with raw_bytes 1 to 8 is short; every other beat gives the lane 8 bytes
+    if beat.last and 1 <= beat.count <= BEAT_BYTES:
+        return beat.count
+    return BEAT_BYTES
+
+
 def split_raw_stream(beats):
     blocks = []
     kept = bytearray()
     beat_error = False
     for beat in beats:
-        count = min(beat.count, BEAT_BYTES)
+        count = beat_count(beat)
         if beat.count == 0 or beat.count > BEAT_BYTES or (beat.count < BEAT_BYTES and not beat.last):
             beat_error = True
         kept += beat.data.to_bytes(BEAT_BYTES, "little")[:count]
@@ -397,7 +404,7 @@ def run(frames, config=0, dict_id=0):
     for block in order:
         if block.error:
             status |= 1 << block.lane
-    raw_bytes = sum(min(beat.count, BEAT_BYTES) for streams in lanes for beat in streams.raw)
+    raw_bytes = sum(beat_count(beat) for streams in lanes for beat in streams.raw)
     return Result(config, dict_id, lanes, order, stored_frames, frame_bytes, egress_words(frame_bytes), status,
                   raw_bytes)
 

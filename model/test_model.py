@@ -9,7 +9,8 @@ import pytest
 import xxhash
 
 import gen_cases
-from lfa_model import Block, deal, frame_header, lane_blocks, raw_beats, sequence_error, sequence_items, xxh32
+from lfa_model import (Block, beat_count, deal, frame_header, lane_blocks, raw_beats, sequence_error,
+                       sequence_items, xxh32)
 from lfa_seqgen import greedy_sequences, make_data, new_rng
 
 CASE_NAMES = list(gen_cases.CASES)
@@ -71,11 +72,17 @@ def check_frame(frame, blocks, config, dict_id):
     assert frame[position:] == bytes(4), "end mark"
 
 
+def kept_bytes(block):
+    # what the lane keeps from the matcher's beats, which differs from block.raw only for beat faults
+    kept = b"".join(beat.data.to_bytes(8, "little")[:beat_count(beat)] for beat in raw_beats(block, 0))
+    return kept[:4096]
+
+
 def check_case(frames, result):
     decoded = egress_frames(result.egress)
     assert len(decoded) == len(frames)
     for frame, blocks in zip(decoded, frames):
-        check_frame(frame, [block.raw[:4096] for block in blocks], result.config, result.dict_id)
+        check_frame(frame, [kept_bytes(block) for block in blocks], result.config, result.dict_id)
 
 
 @pytest.mark.parametrize("name", CASE_NAMES)
@@ -189,12 +196,16 @@ def test_raw_when_encoding_does_not_shrink():
 
 
 def test_beat_faults_keep_the_bytes():
+    # a short beat before raw_last still gives the lane 8 bytes, fill included
     raw = bytes(range(40))
     sequences = [(40, 0, 0)]
-    for faults in ({"beat_bytes": {1: 3}}, {"beat_bytes": {1: 0}}, {"beat_bytes": {1: 12}}, {"seq_last_late": True}):
+    cases = [({"beat_bytes": {1: 3}}, 45), ({"beat_bytes": {1: 0}}, 48), ({"beat_bytes": {1: 12}}, 40),
+             ({"seq_last_late": True}, 40)]
+    for faults, kept_length in cases:
         block = Block(raw, sequences, faults)
         [stored] = lane_blocks(0, raw_beats(block, 1), sequence_items(block))
-        assert stored.error and stored.stored_raw and stored.stored == raw
+        assert stored.error and stored.stored_raw and stored.stored == kept_bytes(block)
+        assert len(stored.stored) == kept_length
 
 
 def test_overlong_block_is_cut():
