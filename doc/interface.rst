@@ -259,7 +259,8 @@ Registers
 ---------
 
 The APB slave has zero wait states: ``apb_pready`` is high in the access phase of every transfer. Registers are
-32 bits wide at word addresses. A read of an unmapped address returns 0 with ``apb_pslverr`` high. A write to an
+32 bits wide at word addresses, and an address that is not a multiple of 4 is unmapped. A read of an unmapped
+address returns 0 with ``apb_pslverr`` high. A write to an
 unmapped address or to a read-only register has no effect and ends with ``apb_pslverr`` high. ``apb_prdata`` is 0
 outside read access phases.
 
@@ -297,7 +298,7 @@ outside read access phases.
      - FRAME_COUNT
      - RO
      - 0x00000000
-     - frames whose last word has left the egress, modulo 2^32, as of the last status snapshot
+     - frames whose last word has left the egress, modulo 2^32, as handed over by status snapshots
 
 Configuration copy
 ~~~~~~~~~~~~~~~~~~
@@ -313,9 +314,10 @@ and then lets the matchers start the frame.
 Status snapshot
 ~~~~~~~~~~~~~~~
 
-The core keeps an error event bit for each port and a count of frames sent. The APB domain takes a snapshot
-continuously through a four-phase handshake. Each snapshot ORs the captured error events into STATUS.ERROR and
-loads FRAME_COUNT, and the core clears the events it handed over. A write of 1 to an ERROR bit in the same pclk
+The core keeps an error event bit for each port and a count of the frames sent since the last snapshot. The
+APB domain takes a snapshot continuously through a four-phase handshake. Each snapshot ORs the captured error
+events into STATUS.ERROR and adds the captured frames to FRAME_COUNT, and the core clears what it handed over.
+FRAME_COUNT therefore keeps its value through a core reset and returns to 0 only with ``presetn``. A write of 1 to an ERROR bit in the same pclk
 cycle as a snapshot that sets that bit leaves the bit set, so an event is never lost. A snapshot takes some tens
 of core cycles, so STATUS and FRAME_COUNT lag the core by that much.
 
@@ -346,7 +348,9 @@ APB reset
 ~~~~~~~~~
 
 Let P1 be the first rising edge of ``pclk`` at which ``presetn`` is sampled low. APB flops load their reset values
-at P3, and ``apb_pready`` is low from then until the reset ends. A transfer that completes at P1 to P3 may be
+at P3, and ``apb_pready`` is low from then until the reset ends. After ``presetn`` rises, APB flops leave reset
+at the third ``pclk`` edge that samples it high, so the first transfer after an APB reset can see a few wait
+states. A transfer that completes at P1 to P3 may be
 lost. An APB reset alone returns every register to its reset value and then sends a copy of the reset
 configuration to the core, which uses it from the next frame whose first block is found ready after the copy
 arrives. The core keeps running, and the matchers are not held.

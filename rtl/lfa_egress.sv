@@ -1,0 +1,169 @@
+// Egress path from the packer's output register to the north edge: a slice register, a 16-entry FIFO and the
+// output register that drives eg_*. The packer holds a credit for every word it has in flight, and a credit
+// goes back when a word leaves the FIFO, so the FIFO never overflows and has no full flag. eg_ready reaches
+// only eg_valid and the pop term, which loads the output register and advances the read pointer.
+module lfa_egress
+  import lfa_pkg::*;
+(
+  input  logic clk,
+  input  logic reset_n,
+  input  logic scan_en,
+
+  input  logic out_valid,
+  input  logic [255:0] out_data,
+  input  logic [5:0] out_bytes,
+  input  logic out_last,
+  output logic out_credit,
+
+  output logic eg_valid,
+  output logic [255:0] eg_data,
+  output logic [5:0] eg_bytes,
+  output logic eg_last,
+  input  logic eg_ready,
+
+  output logic frame_done
+);
+
+  localparam int DEPTH = 16;
+  localparam int WORD_BITS = 256 + 6 + 1;
+
+  // slice register
+  logic slice_valid;
+  logic [WORD_BITS-1:0] slice_word;
+  logic slice_clk;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      slice_valid <= 1'b0;
+    end else begin
+      slice_valid <= out_valid;
+    end
+  end
+
+  lfa_clock_gate u_slice_gate (
+    .clk(clk),
+    .enable(out_valid),
+    .test_enable(scan_en),
+    .gated_clk(slice_clk)
+  );
+
+  always_ff @(posedge slice_clk) begin
+    slice_word <= {out_last, out_bytes, out_data};
+  end
+
+  // FIFO pointers, one wrap bit above the index
+  logic [4:0] write_pointer;
+  logic [4:0] read_pointer;
+  logic fifo_nonempty;
+  logic pop;
+
+  assign fifo_nonempty = write_pointer != read_pointer;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      write_pointer <= 5'd0;
+    end else if (slice_valid) begin
+      write_pointer <= write_pointer + 5'd1;
+    end
+  end
+
+  // pop arrives late from eg_ready, so it only selects an increment worked out ahead
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      read_pointer <= 5'd0;
+    end else if (pop) begin
+      read_pointer <= read_pointer + 5'd1;
+    end
+  end
+
+  // FIFO entries, each on its own gated clock
+  logic [DEPTH-1:0][WORD_BITS-1:0] entries;
+
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic entry_clk;
+    logic [WORD_BITS-1:0] entry_word;
+
+    lfa_clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(slice_valid && write_pointer[3:0] == 4'(index)),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_word <= slice_word;
+    end
+
+    assign entries[index] = entry_word;
+  end
+
+  // one-hot read select, so the head is an AND-OR of the entries
+  logic [DEPTH-1:0] read_select;
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      read_select <= DEPTH'(1);
+    end else if (pop) begin
+      read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+    end
+  end
+
+  logic [WORD_BITS-1:0] head;
+  always_comb begin
+    head = '0;
+    for (int index = 0; index < DEPTH; index++) begin
+      head = head | (entries[index] & {WORD_BITS{read_select[index]}});
+    end
+  end
+
+  // output register
+  assign pop = fifo_nonempty && (eg_ready || !eg_valid);
+
+  logic output_clk;
+  lfa_clock_gate u_output_gate (
+    .clk(clk),
+    .enable(pop),
+    .test_enable(scan_en),
+    .gated_clk(output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    eg_data <= head[255:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      eg_valid <= 1'b0;
+      eg_bytes <= 6'd0;
+      eg_last <= 1'b0;
+    end else begin
+      eg_valid <= fifo_nonempty || (eg_valid && !eg_ready);
+      if (pop) begin
+        eg_bytes <= head[261:256];
+        eg_last <= head[262];
+      end
+    end
+  end
+
+  // credit back to the packer
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      out_credit <= 1'b0;
+    end else begin
+      out_credit <= pop;
+    end
+  end
+
+  // A last word has left eg_* when it was valid and the output register then took a new word or went empty.
+  // Working this out a cycle late keeps eg_ready off the frame counter.
+  logic last_shown;
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      last_shown <= 1'b0;
+      frame_done <= 1'b0;
+    end else begin
+      last_shown <= eg_valid && eg_last;
+      frame_done <= last_shown && (out_credit || !eg_valid);
+    end
+  end
+
+endmodule
