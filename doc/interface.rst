@@ -124,7 +124,7 @@ In the tables, k is 0 to 3.
      - scan shift enable, 0 in functional mode
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 100
+     - 166
      - scan chains (see Scan)
 
 Transfers
@@ -293,7 +293,8 @@ outside read access phases.
      - RW1C, RO
      - 0x00000000
      - bits 3:0 ERROR, one sticky bit a matcher port, write 1 to clear; bit 8 CONFIG_BUSY (RO), a copy of the
-       configuration to the core is in flight or pending
+       configuration to the core is in flight or pending. After either reset CONFIG_BUSY reads 1 until the
+       reset copy has reached the core
    * - 0x010
      - FRAME_COUNT
      - RO
@@ -306,8 +307,10 @@ Configuration copy
 The core works from its own copy of CONFIG and DICT_ID. A write to either register starts a copy to the core, a
 four-phase request and acknowledge handshake that carries all 35 bits, held stable while the request is high.
 A write while a copy is in flight marks the configuration dirty, and another copy follows when the first one
-ends, so the core always ends up with the last values written. CONFIG_BUSY reads 1 from the write until the
-core has acknowledged the last copy. A frame whose first block is found ready before a copy arrives uses the
+ends, so the core always ends up with the last values written. A write in the same cycle as a copy starts
+leaves that copy with the old values and the configuration dirty. CONFIG_BUSY reads 1 from the write until the
+core has acknowledged the last copy. The core computes the header checksum each time a copy arrives, which
+takes 67 clk edges without a dictionary ID and 89 with one, and starts no frame until it is ready. A frame whose first block is found ready before a copy arrives uses the
 previous values. Software that needs a frame to use new values writes them, waits for CONFIG_BUSY to read 0,
 and then lets the matchers start the frame.
 
@@ -393,13 +396,13 @@ passes the clock. Chains hold at most 300 flops, use one clock each, and stay in
 
    * - Bits of ``scan_in`` and ``scan_out``
      - Chains
-   * - 15:0, 31:16, 47:32, 63:48
-     - ``u_lane0`` to ``u_lane3``, 16 chains each
-   * - 75:64
-     - ``u_packer``, 12 chains
-   * - 98:76
+   * - 31:0, 63:32, 95:64, 127:96
+     - ``u_lane0`` to ``u_lane3``, 32 chains each
+   * - 141:128
+     - ``u_packer``, 14 chains
+   * - 164:142
      - the top's own chains on ``clk``
-   * - 99
+   * - 165
      - the top's own chain on ``pclk``
 
 ASAP7's scan flop has only an inverted output, so a chain may invert the data it shifts.
@@ -491,7 +494,7 @@ Lane
      - 
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 16
+     - 32
      - 
 
 Each copy (raw and encoded) is a ring of 256 rows of 32 bytes. Ring row i of a copy lives in SRAM i mod 4 of

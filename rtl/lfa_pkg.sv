@@ -9,8 +9,8 @@ package lfa_pkg;
   localparam int DESC_DEPTH = 4;
 
   // scan chains per level
-  localparam int LANE_SCAN_CHAINS = 16;
-  localparam int PACKER_SCAN_CHAINS = 12;
+  localparam int LANE_SCAN_CHAINS = 32;
+  localparam int PACKER_SCAN_CHAINS = 14;
   localparam int TOP_SCAN_CHAINS = 24;
   localparam int ALL_SCAN_CHAINS = NUM_LANES * LANE_SCAN_CHAINS + PACKER_SCAN_CHAINS + TOP_SCAN_CHAINS;
 

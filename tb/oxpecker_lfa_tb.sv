@@ -70,8 +70,8 @@ module oxpecker_lfa_tb;
 
   // scan
   logic scan_en = 0;
-  logic [99:0] scan_in = '0;
-  logic [99:0] scan_out;
+  logic [165:0] scan_in = '0;
+  logic [165:0] scan_out;
 
   oxpecker_lfa dut (
     .clk(clk),
@@ -730,10 +730,10 @@ module oxpecker_lfa_tb;
     apb_expect(ADDR_DICT_ID, dict_id);
   endtask
 
-  // Both resets low from time zero for 12 pclk cycles (over 100 clk cycles). APB flops leave reset at
+  // Both resets low from time zero for 5 pclk cycles (about 50 clk cycles). APB flops leave reset at
   // the third pclk edge after presetn rises, so the first transfer starts after the fourth.
   task automatic release_resets();
-    repeat (12) @(negedge pclk);
+    repeat (5) @(negedge pclk);
     presetn = 1;
     @(negedge clk);
     rst_n = 1;
@@ -756,7 +756,7 @@ module oxpecker_lfa_tb;
     logic [31:0] again;
     int tries = 0;
 
-    repeat (64) @(posedge clk);
+    repeat (16) @(posedge clk);
     apb_read(ADDR_FRAME_COUNT, again);
     do begin
       count = again;
@@ -961,7 +961,7 @@ module oxpecker_lfa_tb;
     load_expected("violations");
     load_matchers("violations");
 
-    repeat (12) @(negedge pclk);
+    repeat (5) @(negedge pclk);
     presetn = 1;
     apb_setup(0, ADDR_ID, 0);
     apb_complete(data, slverr, 8);

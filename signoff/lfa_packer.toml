@@ -1,0 +1,47 @@
+# Packer partition: sign-off configuration
+include = "signoff/lfa_packer.limits.toml"
+design = "designs/lfa_packer.json"
+
+[files]
+synth = "build/lfa_packer/results/asap7/lfa_packer/base/1_2_yosys.v"
+odb = "build/lfa_packer/results/asap7/lfa_packer/base/6_final.odb"
+gds = "build/lfa_packer/results/asap7/lfa_packer/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/lfa_packer_func.sdc"]
+vars = { HOLD_SCAN_EN = "1" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/lfa_packer_shift.sdc"]
+
+# The lanes around the packer in the top's bench hold the SRAMs.
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after floorplan and the chains are stitched after global placement"
+
+# port budgets
+# Every packer port faces a partition edge, whose first-cut split leaves 60% of the period outside.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.5758]
+output_ns = [0.0, 0.5758]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0

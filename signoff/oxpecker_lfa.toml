@@ -1,0 +1,77 @@
+# Top level: sign-off configuration
+include = "signoff/oxpecker_lfa.limits.toml"
+design = "designs/oxpecker_lfa.json"
+patience = 3
+
+[files]
+synth = "build/oxpecker_lfa/results/asap7/oxpecker_lfa/base/1_2_yosys.v"
+odb = "build/oxpecker_lfa/results/asap7/oxpecker_lfa/base/6_final.odb"
+gds = "build/oxpecker_lfa/results/asap7/oxpecker_lfa/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/oxpecker_lfa_func.sdc"]
+vars = { HOLD_SCAN_EN = "1" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/oxpecker_lfa_shift.sdc"]
+
+# macros
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "lfa_lane"
+lef = "build/lfa_lane/results/asap7/lfa_lane/base/lfa_lane.lef"
+gds = "build/lfa_lane/results/asap7/lfa_lane/base/6_final.gds"
+lib = { slow = "build/lfa_lane/results/asap7/lfa_lane/base/lfa_lane_slow.lib", typical = "build/lfa_lane/results/asap7/lfa_lane/base/lfa_lane_typical.lib", fast = "build/lfa_lane/results/asap7/lfa_lane/base/lfa_lane_fast.lib" }
+
+[[macro]]
+name = "lfa_packer"
+lef = "build/lfa_packer/results/asap7/lfa_packer/base/lfa_packer.lef"
+gds = "build/lfa_packer/results/asap7/lfa_packer/base/6_final.gds"
+lib = { slow = "build/lfa_packer/results/asap7/lfa_packer/base/lfa_packer_slow.lib", typical = "build/lfa_packer/results/asap7/lfa_packer/base/lfa_packer_typical.lib", fast = "build/lfa_packer/results/asap7/lfa_packer/base/lfa_packer_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after floorplan and the chains are stitched after global placement"
+
+# In functional mode the scan ports carry nothing, and get the partitions' 40% edge share of the period.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.3838]
+output_ns = [0.0, 0.3838]
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "each reset pin reaches only its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "scan enable selects the scan input of every synchronizer flop, so the reset pins reach no flop in shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.request", "u_cfg_cdc.acknowledge", "u_cfg_cdc.need", "u_status_cdc.request", "u_status_cdc.acknowledge"]
+gated_by = ["core_reset_n", "apb_reset_n"]
+reason = "four-phase handshakes of the configuration copy and the status snapshot, each through an lfa_sync, whose stages take the synchronous reset of their own domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.hold_config"]
+reason = "the held configuration is loaded only when the synchronized request is high, and stays still until the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["snapshot_errors", "snapshot_frames"]
+reason = "the APB side reads the snapshot only in the cycle its synchronized acknowledge rises, and the core leaves it alone until the next request"
