@@ -4,7 +4,6 @@
 // read uses that macro. The read is a fixed four-edge pipeline: lane read port, address
 // at the foot of each spine, spine AND-OR after the macro, and the raw/encoded merge.
 module lfa_bank
-  import lfa_pkg::*;
 (
   input  logic              clk,
   input  logic              rst_n,
@@ -70,14 +69,14 @@ module lfa_bank
     logic [1:0]        entry_last;
     logic [1:0][1:0]   entry_index;
     logic [1:0][7:0]   entry_ring;
-    logic [1:0]   write_pending;
-    logic [1:0]   hash_pending;
-    logic         push_pointer;
-    logic         write_pointer;
-    logic         hash_pointer;
-    logic         push;
-    logic         read_here;
-    logic         write_entry;
+    logic [1:0]        write_pending;
+    logic [1:0]        hash_pending;
+    logic              push_pointer;
+    logic              write_pointer;
+    logic              hash_pointer;
+    logic              push;
+    logic              read_here;
+    logic              write_entry;
 
     assign row_ready[c] = row_allow[c] && !write_pending[push_pointer] && !hash_pending[push_pointer];
     assign push = row_valid[c] && row_ready[c];
@@ -154,9 +153,10 @@ module lfa_bank
       end
     end
 
-    // The macro takes its write data straight from the buffer entry, chosen by the
-    // entry pointer registered with the address. A push can refill that entry at the
-    // edge where the macro samples it at the earliest, so the data holds long enough.
+    // The macro takes its write data straight from the buffer entry, selected by a
+    // pointer registered with the address. The entry can be refilled at the edge where
+    // the macro samples it at the earliest, which is an ordinary hold check, so the
+    // bank needs no write data register.
     always_ff @(posedge clk) begin
       if (write_issue[c]) begin
         write_entry <= write_pointer;

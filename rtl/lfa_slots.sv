@@ -79,9 +79,9 @@ module lfa_slots
   // has been written and hashed when the descriptor closes.
   assign end_ready = filling && bank_empty;
 
-  // A block stays READY only after both checksums that were started for it are
-  // final, even one that a raw block does not use. A late result could otherwise
-  // land in the entry after it has been released and reused.
+  // A block becomes READY only once every checksum started for it is final, even
+  // the encoded one of a block stored raw. A late result could otherwise land in the
+  // entry after it has been released and reused.
   assign head_ready = count != 3'd0 && closed[head] && checksum_done[head][0]
                       && (checksum_done[head][1] || !encoded_complete[head]);
   assign release_block = rel_valid && head_ready;
@@ -117,7 +117,10 @@ module lfa_slots
     end
   end
 
-  // rings
+  // Rings. Rows freed by a release can be allocated one edge after the lane samples
+  // rel_valid and are written three edges after that at the earliest. The packer
+  // releases two cycles after its last read, which has reached the macro by then,
+  // so a freed row is never overwritten under a read.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       copy_open <= 2'b00;

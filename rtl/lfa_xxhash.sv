@@ -29,13 +29,20 @@ module lfa_xxhash
   localparam int ROUND_P2 = 0;
   localparam int ROUND_P1 = 2;
 
-  localparam logic [31:0] MULTIPLIER_CONSTANT [MULTIPLIERS] = '{PRIME32_2, PRIME32_2, PRIME32_1, PRIME32_1};
 
-  // accumulator start values, indexed [pipe][slot]
-  localparam logic [31:0] START [2][2] = '{
-    '{PRIME32_1 + PRIME32_2, 32'd0},
-    '{PRIME32_2, 32'd0 - PRIME32_1}
-  };
+  function automatic logic [31:0] multiplier_constant(input int m);
+    return m < ROUND_P1 ? PRIME32_2 : PRIME32_1;
+  endfunction
+
+  // accumulator start values: pipe 0 holds v1 and v3, pipe 1 holds v2 and v4
+  function automatic logic [31:0] start_value(input int pipe, input int slot);
+    case ({pipe[0], slot[0]})
+      2'b00: return PRIME32_1 + PRIME32_2;
+      2'b10: return PRIME32_2;
+      2'b01: return 32'd0;
+      default: return 32'd0 - PRIME32_1;
+    endcase
+  endfunction
 
   // Recode a constant into signed digits (non-adjacent form), returned as
   // {minus, plus} bit masks. The top digit is always positive, since -2^31 and
@@ -87,22 +94,23 @@ module lfa_xxhash
     return found;
   endfunction
 
-  // Bits in each column of the compressor tree of a constant after some levels.
-  // Level 0 has one bit for every signed digit at or below the column, and the
-  // correction bit. Every level turns each group of three bits into a sum bit in the
-  // same column and a carry bit in the next.
-  function automatic int column_height(input logic [31:0] constant, input int levels, input int column);
-    logic [63:0] digits;
-    int height [32];
-    int next [32];
+  // Bits in each column of the compressor tree of a constant after some levels,
+  // five bits a column. Level 0 has one bit for every signed digit at or below the
+  // column, and the correction bit. Every level turns each group of three bits into
+  // a sum bit in the same column and a carry bit in the next.
+  function automatic logic [159:0] column_heights(input logic [31:0] constant, input int levels);
+    logic [63:0]  digits;
+    logic [159:0] packed_heights;
+    int           digits_so_far;
+    int           height [32];
+    int           next [32];
     digits = recode(constant);
+    digits_so_far = 0;
     for (int c = 0; c < 32; c++) begin
-      height[c] = int'(digits[32 + c]);
-      for (int position = 0; position <= c; position++) begin
-        if (digits[position] || digits[32 + position]) begin
-          height[c]++;
-        end
+      if (digits[c] || digits[32 + c]) begin
+        digits_so_far++;
       end
+      height[c] = digits_so_far + int'(digits[32 + c]);
     end
     for (int level = 0; level < levels; level++) begin
       for (int c = 0; c < 32; c++) begin
@@ -111,30 +119,52 @@ module lfa_xxhash
           next[c] += height[c - 1] / 3;
         end
       end
-      height = next;
+      for (int c = 0; c < 32; c++) begin
+        height[c] = next[c];
+      end
     end
-    return height[column];
+    for (int c = 0; c < 32; c++) begin
+      packed_heights[5 * c +: 5] = 5'(height[c]);
+    end
+    return packed_heights;
+  endfunction
+
+  function automatic int column_height(input logic [31:0] constant, input int levels, input int column);
+    logic [159:0] heights;
+    heights = column_heights(constant, levels);
+    return int'(heights[5 * column +: 5]);
+  endfunction
+
+  function automatic int tallest_column(input logic [31:0] constant, input int levels);
+    logic [159:0] heights;
+    int           tallest;
+    heights = column_heights(constant, levels);
+    tallest = 0;
+    for (int c = 0; c < 32; c++) begin
+      if (int'(heights[5 * c +: 5]) > tallest) begin
+        tallest = int'(heights[5 * c +: 5]);
+      end
+    end
+    return tallest;
   endfunction
 
   function automatic int tree_levels(input logic [31:0] constant);
     int levels;
     levels = 0;
     for (int level = 0; level < 16; level++) begin
-      for (int c = 0; c < 32; c++) begin
-        if (levels == level && column_height(constant, level, c) > 2) begin
-          levels = level + 1;
-        end
+      if (levels == level && tallest_column(constant, level) > 2) begin
+        levels++;
       end
     end
     return levels;
   endfunction
 
-  function automatic int tallest_column(input logic [31:0] constant);
+  function automatic int tree_height(input logic [31:0] constant);
     int tallest;
     tallest = 0;
-    for (int c = 0; c < 32; c++) begin
-      if (column_height(constant, 0, c) > tallest) begin
-        tallest = column_height(constant, 0, c);
+    for (int level = 0; level < 16; level++) begin
+      if (tallest_column(constant, level) > tallest) begin
+        tallest = tallest_column(constant, level);
       end
     end
     return tallest;
@@ -161,11 +191,11 @@ module lfa_xxhash
   // the inverted operand, and the +1 of every such two's complement is collected in
   // one constant term, which is the minus mask itself.
   for (genvar m = 0; m < MULTIPLIERS; m++) begin : g_multiplier
-    localparam logic [63:0] DIGITS = recode(MULTIPLIER_CONSTANT[m]);
+    localparam logic [63:0] DIGITS = recode(multiplier_constant(m));
     localparam logic [31:0] PLUS = DIGITS[31:0];
     localparam logic [31:0] MINUS = DIGITS[63:32];
-    localparam int LEVELS = tree_levels(MULTIPLIER_CONSTANT[m]);
-    localparam int HEIGHT = tallest_column(MULTIPLIER_CONSTANT[m]);
+    localparam int LEVELS = tree_levels(multiplier_constant(m));
+    localparam int HEIGHT = tree_height(multiplier_constant(m));
 
     logic bits [LEVELS + 1][32][HEIGHT];
 
@@ -188,7 +218,7 @@ module lfa_xxhash
     // full adder levels
     for (genvar level = 0; level < LEVELS; level++) begin : g_level
       for (genvar c = 0; c < 32; c++) begin : g_column
-        localparam int COUNT = column_height(MULTIPLIER_CONSTANT[m], level, c);
+        localparam int COUNT = column_height(multiplier_constant(m), level, c);
         localparam int GROUPS = COUNT / 3;
         localparam int KEPT = COUNT % 3;
         for (genvar r = 0; r < KEPT; r++) begin : g_pass
@@ -203,7 +233,7 @@ module lfa_xxhash
           assign d = bits[level][c][3 * g + 2];
           assign bits[level + 1][c][KEPT + g] = a ^ b ^ d;
           if (c < 31) begin : g_carry
-            localparam int NEXT_COUNT = column_height(MULTIPLIER_CONSTANT[m], level, c + 1);
+            localparam int NEXT_COUNT = column_height(multiplier_constant(m), level, c + 1);
             assign bits[level + 1][c + 1][NEXT_COUNT % 3 + NEXT_COUNT / 3 + g] = (a & b) | (a & d) | (b & d);
           end
         end
@@ -212,7 +242,7 @@ module lfa_xxhash
 
     // sum and carry rows
     for (genvar c = 0; c < 32; c++) begin : g_output
-      localparam int FINAL_COUNT = column_height(MULTIPLIER_CONSTANT[m], LEVELS, c);
+      localparam int FINAL_COUNT = column_height(multiplier_constant(m), LEVELS, c);
       assign multiplier_sum[m][c] = FINAL_COUNT > 0 ? bits[LEVELS][c][0] : 1'b0;
       assign multiplier_carry[m][c] = FINAL_COUNT > 1 ? bits[LEVELS][c][1] : 1'b0;
     end
@@ -380,9 +410,9 @@ module lfa_xxhash
 
     always_ff @(posedge accumulator_clk) begin
       if (block_start) begin
-        head_sum <= START[pipe][0];
+        head_sum <= start_value(pipe, 0);
         head_carry <= 32'd0;
-        waiting_sum <= START[pipe][1];
+        waiting_sum <= start_value(pipe, 1);
         waiting_carry <= 32'd0;
       end else begin
         if (pop && push) begin
@@ -428,13 +458,14 @@ module lfa_xxhash
 
   assign final_idle = final_state == FINAL_IDLE;
 
+  // h, or the product so far
+  assign total = partial_sum + partial_carry;
+
   // The tail multiplies are sequential, four multiplier bits a step, and accumulate
   // in carry-save form. A constant takes eight steps and a tail byte, put in as the
   // multiplier, takes two, because the steps stop once the remaining multiplier bits
   // are zero. A word or byte product is accumulated on top of h, which gives the
   // h + x * PRIME32_3 (or PRIME32_5) of the tail rounds without an adder of its own.
-  assign total = partial_sum + partial_carry;
-
   logic [31:0] step_term [4];
   logic [31:0] step_sum [4];
   logic [31:0] step_carry [4];
