@@ -504,7 +504,8 @@ block is released. The lane holds at most four blocks, ready or filling. The pac
 row write to the same SRAM, and the write waits one cycle.
 
 A block is ready when all its rows are written and both checksums are final. The descriptor outputs hold the
-oldest ready block until a release arrives. A consumer takes a descriptor only when ``blk_valid`` is high and
+oldest ready block until a release arrives. ``blk_valid`` then falls for at least one cycle, and the descriptor
+fields read zero while it is low. A release that arrives while no block is ready is ignored. A consumer takes a descriptor only when ``blk_valid`` is high and
 ``blk_tag`` differs from the tag of the last block it took from that lane. The registered view of a lane's
 descriptor can lag a release by a few cycles, and the tag tells an old descriptor from a new one.
 

@@ -192,11 +192,12 @@ module lfa_encoder
   assign record_pop = close;
 
   // Literal availability is decided a cycle ahead from registered values. A running sequence may copy again
-  // while 16 bytes past its position are written, because it moves at most 8 bytes before that copy.
+  // while 2 * LIT_BYTES bytes past its position are written, because it moves at most LIT_BYTES bytes
+  // before that copy.
   assign written_for_next = next_block ? written_next : written_current;
   assign literal_ok_new = written_for_next >= decoded_need;
   assign literal_margin = 14'(written_current) - 14'(literal_position);
-  assign literal_ok_more = (!literal_margin[13] && literal_margin[12:0] >= 13'd16) || written_current >= current_literal_end;
+  assign literal_ok_more = (!literal_margin[13] && literal_margin[12:0] >= 13'(2 * LIT_BYTES)) || written_current >= current_literal_end;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -101,7 +101,7 @@ module lfa_seq_check
       check_start <= block_position;
       check_literal_end <= literal_end_sum;
       check_end <= match_end_sum;
-      check_start_ahead <= 14'(block_position) + 14'd8;
+      check_start_ahead <= 14'(block_position) + 14'(LIT_BYTES);
       check_literal_digits <= 9'(literal_length[12:8]) + 9'(literal_length[7:0]);
       check_match_digits <= 9'(match_length[12:8]) + 9'(match_length[7:0]);
     end
