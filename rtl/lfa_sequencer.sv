@@ -25,26 +25,48 @@ module lfa_sequencer
   localparam int COMMAND_CREDITS = 4;
 
   // lane descriptor edge registers
-  logic [NUM_LANES-1:0] desc_valid;
-  logic [NUM_LANES-1:0] desc_tag;
-  logic [NUM_LANES-1:0] desc_frame_end;
-  logic [NUM_LANES-1:0][12:0] desc_raw_size;
+  logic [NUM_LANES-1:0] edge_valid;
+  logic [NUM_LANES-1:0] edge_tag;
+  logic [NUM_LANES-1:0] edge_frame_end;
+  logic [NUM_LANES-1:0][12:0] edge_raw_size;
   logic credit_return;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      desc_valid <= '0;
+      edge_valid <= '0;
       credit_return <= 1'b0;
     end else begin
-      desc_valid <= lane_blk_valid;
+      edge_valid <= lane_blk_valid;
       credit_return <= cmd_credit;
     end
   end
 
   always_ff @(posedge clk) begin
-    desc_tag <= lane_blk_tag;
-    desc_frame_end <= lane_blk_frame_end;
-    desc_raw_size <= lane_blk_raw_size;
+    edge_tag <= lane_blk_tag;
+    edge_frame_end <= lane_blk_frame_end;
+    edge_raw_size <= lane_blk_raw_size;
+  end
+
+  // Descriptors take a second register stage on their way to the sequencer. The edge registers sit by the
+  // lanes' pins at the corners of the column and the sequencer at its south end, and the tags make the extra
+  // cycle of lag harmless.
+  logic [NUM_LANES-1:0] desc_valid;
+  logic [NUM_LANES-1:0] desc_tag;
+  logic [NUM_LANES-1:0] desc_frame_end;
+  logic [NUM_LANES-1:0][12:0] desc_raw_size;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      desc_valid <= '0;
+    end else begin
+      desc_valid <= edge_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    desc_tag <= edge_tag;
+    desc_frame_end <= edge_frame_end;
+    desc_raw_size <= edge_raw_size;
   end
 
   // sequencer state, with the current lane held one-hot
