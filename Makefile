@@ -1,0 +1,73 @@
+# Oxpecker-LFA build
+
+FLOW_HOME ?= /opt/orfs/flow
+BUILD_DIR := $(CURDIR)/build
+PYTHON ?= python3
+
+PARTITIONS := lfa_lane lfa_packer
+TOP := oxpecker_lfa
+LEVELS := $(PARTITIONS) $(TOP)
+
+# ORFS for one level: make's own jobs stay at one, OpenROAD uses NUM_CORES
+orfs = $(MAKE) -j1 -C $(FLOW_HOME) --no-print-directory \
+	FLOW_HOME=$(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	WORK_HOME=$(BUILD_DIR)/$(1)
+results = $(BUILD_DIR)/$(1)/results/asap7/$(1)/base
+
+.PHONY: all place abstracts check-floorplan clean cts route gds views signoff \
+	$(addsuffix -synth,$(LEVELS)) $(addsuffix -floorplan,$(LEVELS)) $(addsuffix -place,$(LEVELS)) \
+	$(addsuffix -check,$(LEVELS)) $(addsuffix -abstract,$(PARTITIONS)) $(addprefix clean-,$(LEVELS))
+
+all: place
+
+# stages of one level
+$(addsuffix -synth,$(LEVELS)): %-synth:
+	$(call orfs,$*) synth
+
+$(addsuffix -floorplan,$(LEVELS)): %-floorplan:
+	$(call orfs,$*) floorplan
+
+$(addsuffix -place,$(LEVELS)): %-place:
+	$(call orfs,$*) place
+
+# partition abstracts for the top
+# Each corner's timing view is written in a session of its own, because with both
+# corners loaded the fast view gets the slow clock-to-output. A placed partition has
+# no clock tree yet, and its unbuffered clock net gives a clock tree path of about
+# 2 ns, so those arcs are taken out and the top times the partition's registers at
+# the ideal clock like its own.
+strip_clock_tree = perl -0pi -e 's/\n\s*timing\(\) \{\n\s*timing_sense : positive_unate;\n\s*timing_type : m(in|ax)_clock_tree_path;\n\s*cell_rise\(scalar\) \{\n\s*values\([^)]*\);\n\s*\}\n\s*cell_fall\(scalar\) \{\n\s*values\([^)]*\);\n\s*\}\n\s*\}//g'
+
+# The views are rebuilt only after a new placement, so that the top keeps its own.
+$(addsuffix -abstract,$(PARTITIONS)): %-abstract: %-place
+	if [ ! $(call results,$*)/$*_fast.lib -nt $(call results,$*)/3_place.odb ]; then \
+	  $(call orfs,$*) ABSTRACT_SOURCE=3_place CORNERS=slow do-generate_abstract && \
+	  $(call orfs,$*) ABSTRACT_SOURCE=3_place CORNERS=typical do-generate_abstract && \
+	  $(call orfs,$*) ABSTRACT_SOURCE=3_place CORNERS=fast do-generate_abstract && \
+	  $(strip_clock_tree) $(foreach corner,slow typical fast,$(call results,$*)/$*_$(corner).lib); \
+	fi
+
+abstracts: $(addsuffix -abstract,$(PARTITIONS))
+
+# all three levels through placement
+# The two partitions run side by side on four threads each, then the top on eight.
+place:
+	$(MAKE) -j2 NUM_CORES=4 abstracts
+	$(MAKE) $(TOP)-place
+
+# floorplan and scan targets on the placed databases
+$(addsuffix -check,$(LEVELS)): %-check:
+	$(PYTHON) flow/check_floorplan.py $* $(call results,$*)/3_place.odb
+
+check-floorplan: $(addsuffix -check,$(LEVELS))
+
+# later stages
+cts route gds views signoff:
+	@echo "make $@: the flow ends at placement for now (make place)" >&2
+	@exit 1
+
+$(addprefix clean-,$(LEVELS)): clean-%:
+	rm -rf $(BUILD_DIR)/$*
+
+clean: $(addprefix clean-,$(LEVELS))

@@ -1,0 +1,52 @@
+# Lane partition
+export PLATFORM = asap7
+export DESIGN_NAME = lfa_lane
+export DESIGN_NICKNAME = lfa_lane
+
+LANE_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+LFA_ROOT := $(abspath $(LANE_FLOW_DIR)/../..)
+
+export NUM_CORES ?= 8
+
+# sources and constraints
+DESIGN_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(LFA_ROOT)/designs/lfa_lane.json)
+export VERILOG_FILES ?= $(addprefix $(LFA_ROOT)/,$(DESIGN_RTL))
+export SDC_FILE ?= $(LFA_ROOT)/flow/sdc/lfa_lane_func.sdc
+
+# synthesis and scan
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(LFA_ROOT)/flow/synth/synth.tcl
+export POST_FLOORPLAN_TCL = $(LFA_ROOT)/flow/scan/scan_replace.tcl
+export POST_GLOBAL_PLACE_TCL = $(LFA_ROOT)/flow/scan/scan_stitch.tcl
+
+# macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+
+# cells and corners
+# The clock gate wrapper names an LVT cell, so LVT comes first and gives the flops.
+export ASAP7_USE_VT = LVT RVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The typical corner serves only the partition's timing view for sign-off at the top.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# floorplan
+export CORE_MARGIN = 2.16
+export TARGET_UTILIZATION = 53
+export MAX_ASPECT_RATIO = 2.0
+export PRE_FLOORPLAN_TCL = $(LANE_FLOW_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(LANE_FLOW_DIR)/macros.tcl
+export PDN_TCL = $(LANE_FLOW_DIR)/pdn.tcl
+
+# placement
+export PRE_IO_PLACEMENT_TCL = $(LANE_FLOW_DIR)/pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5

@@ -1,0 +1,56 @@
+# Top level
+export PLATFORM = asap7
+export DESIGN_NAME = oxpecker_lfa
+export DESIGN_NICKNAME = oxpecker_lfa
+
+TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+LFA_ROOT := $(abspath $(TOP_FLOW_DIR)/../..)
+
+export NUM_CORES ?= 8
+
+# sources and constraints
+# The RTL list is the design file's. The partitions' own top modules stay out, so that
+# synthesis takes them from their abstracts.
+DESIGN_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(LFA_ROOT)/designs/oxpecker_lfa.json)
+export VERILOG_FILES ?= $(addprefix $(LFA_ROOT)/,$(filter-out %/lfa_lane.sv %/lfa_packer.sv,$(DESIGN_RTL)))
+export SDC_FILE ?= $(LFA_ROOT)/flow/sdc/oxpecker_lfa_func.sdc
+
+# synthesis and scan
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(LFA_ROOT)/flow/synth/synth.tcl
+export POST_FLOORPLAN_TCL = $(LFA_ROOT)/flow/scan/scan_replace.tcl
+export POST_GLOBAL_PLACE_TCL = $(LFA_ROOT)/flow/scan/scan_stitch.tcl
+
+# partition abstracts from their placed databases
+LANE_RESULTS ?= $(LFA_ROOT)/build/lfa_lane/results/asap7/lfa_lane/base
+PACKER_RESULTS ?= $(LFA_ROOT)/build/lfa_packer/results/asap7/lfa_packer/base
+export ADDITIONAL_LEFS = $(LANE_RESULTS)/lfa_lane.lef $(PACKER_RESULTS)/lfa_packer.lef
+export ADDITIONAL_LIBS = $(LANE_RESULTS)/lfa_lane_slow.lib $(PACKER_RESULTS)/lfa_packer_slow.lib
+
+# cells and corners
+# The clock gate wrapper names an LVT cell, so LVT comes first and gives the flops.
+export ASAP7_USE_VT = LVT RVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_RESULTS)/lfa_lane_slow.lib $(PACKER_RESULTS)/lfa_packer_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_RESULTS)/lfa_lane_fast.lib $(PACKER_RESULTS)/lfa_packer_fast.lib
+
+# floorplan
+export CORE_MARGIN = 0.54
+export PORT_STRIP = 15.0
+export MAX_ASPECT_RATIO = 1.3
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+
+# placement
+export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/pins.tcl
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# reports
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl
