@@ -71,3 +71,30 @@ $(addprefix clean-,$(LEVELS)): clean-%:
 	rm -rf $(BUILD_DIR)/$*
 
 clean: $(addprefix clean-,$(LEVELS))
+
+# continuous integration
+# The README's test command: the model's tests, the bench and its mutants at every level, the lane through
+# global placement with the floorplan check, and signoff's early checks at every level.
+CI_DIR := $(BUILD_DIR)/ci
+CI_LANE := $(call results,lfa_lane)
+
+.PHONY: ci ci-model ci-function ci-lane ci-early
+
+ci: ci-model ci-function ci-lane ci-early
+
+ci-model:
+	$(PYTHON) -m pytest -q model
+
+ci-function:
+	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml --only lock,design,bench,mutants -j 8 \
+		--out $(CI_DIR)/function_$(level) &&) true
+
+ci-lane:
+	$(call orfs,lfa_lane) NUM_CORES=8 $(CI_LANE)/3_3_place_gp.odb
+	$(PYTHON) flow/check_floorplan.py lfa_lane $(CI_LANE)/3_3_place_gp.odb
+
+ci-early: ci-lane lfa_packer-synth $(TOP)-synth
+	signoff run signoff/lfa_lane.toml --early $(CI_LANE)/3_3_place_gp.odb --out $(CI_DIR)/early_lfa_lane
+	signoff run signoff/lfa_packer.toml --early $(call results,lfa_packer)/1_2_yosys.v \
+		--out $(CI_DIR)/early_lfa_packer
+	signoff run signoff/$(TOP).toml --early $(call results,$(TOP))/1_2_yosys.v --out $(CI_DIR)/early_$(TOP)
