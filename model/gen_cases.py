@@ -32,9 +32,20 @@ def designed_block(rng, sequences, size):
     return Block(materialize(sequences, random_literals(rng)), sequences)
 
 
-def text_block(rng, size, sequences):
+def text_block(rng, size, sequences, **faults):
     """Text bytes with sequences that need not describe them (for the rule violations)."""
-    return Block(make_data(rng, size), sequences)
+    return Block(make_data(rng, size), sequences, faults)
+
+
+def dense_sequences(size, first):
+    """first, then 4-byte matches at offset 1 up to 8 bytes before size, then those 8 literals.
+
+    Such a block has twice as many sequences as raw beats, so when it breaks a rule the lane drains its
+    sequence stream well after the raw bytes have been written.
+    """
+    covered = sum(literals + match for literals, match, _ in first)
+    matches = (size - covered - 8) // 4
+    return list(first) + [(0, 4, 1)] * matches + [(size - covered - 4 * matches, 0, 0)]
 
 
 def split_frame(rng, size, mix=TEXT_MIX):
@@ -49,46 +60,83 @@ def split_frame(rng, size, mix=TEXT_MIX):
 
 def workload():
     rng = new_rng(1001)
-    sizes = [16384, 4500, 13000, 4500, 16384, 13000, 4500, 13000, 16384, 4500, 13000, 16384, 4500]
+    sizes = [16384, 4500, 13000, 4500, 16384, 13000, 4500, 13000, 4500, 4500]
     return [split_frame(rng, size) for size in sizes], 0, 0
+
+
+# Random 4096-byte blocks with one short match, by place in the incompressible case. They encode to 4087
+# and 4095 bytes (stored encoded), 4096 (as long as the raw bytes) and 4097 (past the 4096-byte limit). The
+# 4087-byte one leaves 29 bytes of the first frame before its end mark, which then takes two words.
+NEAR_LIMIT_MATCHES = {3: (1000, 30), 4: (1000, 22), 9: (2000, 22), 12: (1000, 21), 14: (1000, 22)}
 
 
 def incompressible():
     rng = new_rng(1002)
-    return [[literal_block(rng.randbytes(BLOCK_BYTES)) for _ in range(8)] for _ in range(3)], 0, 0
+    blocks = []
+    for place in range(15):
+        if place in NEAR_LIMIT_MATCHES:
+            literals, match = NEAR_LIMIT_MATCHES[place]
+            blocks.append(designed_block(rng, [(literals, match, 7)], BLOCK_BYTES))
+        else:
+            blocks.append(literal_block(rng.randbytes(BLOCK_BYTES)))
+
+    # 4095 literals, the only length up to 4096 whose byte digits add up to 270
+    blocks.append(literal_block(rng.randbytes(BLOCK_BYTES - 1)))
+    return [blocks[:8], blocks[8:]], 0, 0
+
+
+def length_block(rng):
+    """Literal and match lengths around each extension byte, and match-length bytes at chunk places 12 and 13."""
+    return designed_block(rng, [(14, 18, 3), (15, 19, 1), (269, 273, 200), (270, 274, 1), (1000, 1000, 1),
+                                (8, 300, 1), (8, 600, 8)], BLOCK_BYTES)
+
+
+def offset_block(rng):
+    """Offsets 1 and 4084, the largest that a 4096-byte block allows."""
+    return designed_block(rng, [(20, 4060, 1), (4, 7, 4084)], BLOCK_BYTES)
+
+
+def tie_blocks(rng):
+    """Blocks of 16 and 13 bytes that encode to exactly their length, 17 bytes that shrink by one, 12 literals."""
+    return [designed_block(rng, [(4, 4, 4)], 16),
+            designed_block(rng, [(4, 5, 4)], 17),
+            literal_block(rng.randbytes(12)),
+            designed_block(rng, [(1, 4, 1)], 13)]
 
 
 def sizes():
     rng = new_rng(1003)
-    frames = [[literal_block(b"\x5a")], [literal_block(b"\x00")]]
-
+    frames = [[literal_block(b"\x5a")], [literal_block(b"\x00")], [length_block(rng)]]
     frames.append([compressible_block(rng, BLOCK_BYTES), literal_block(rng.randbytes(BLOCK_BYTES)),
                    compressible_block(rng, 100)])
+    frames.append([designed_block(rng, [(10, 4000, 1)], BLOCK_BYTES), offset_block(rng)] + tie_blocks(rng))
+    frames.append([compressible_block(rng, BLOCK_BYTES), literal_block(b"\xff")])
+    frames.append([compressible_block(rng, BLOCK_BYTES), compressible_block(rng, 777)])
+    return frames, 0, 0
 
-    # literal and match lengths around each extension byte
-    frames.append([designed_block(rng, [(14, 18, 3), (15, 19, 1), (269, 273, 200), (270, 274, 1),
-                                        (1000, 1000, 1)], BLOCK_BYTES)])
 
-    # offsets 1 and 4084, the largest that a 4096-byte block allows
-    frames.append([designed_block(rng, [(20, 4060, 1), (4, 7, 4084)], BLOCK_BYTES),
-                   designed_block(rng, [(10, 4000, 1)], BLOCK_BYTES),
-                   designed_block(rng, [(4, 4, 4)], 16),
-                   designed_block(rng, [(4, 5, 4)], 17),
-                   literal_block(rng.randbytes(12)),
-                   designed_block(rng, [(1, 4, 1)], 13)])
+def stalls():
+    """The blocks of sizes dealt so that lane 0 gets the ones that sizes gives the other lanes.
 
-    frames.append([compressible_block(rng, BLOCK_BYTES), compressible_block(rng, BLOCK_BYTES),
-                   literal_block(b"\xff")])
-    frames.append([compressible_block(rng, BLOCK_BYTES), designed_block(rng, [(1, 3000, 1)], BLOCK_BYTES),
-                   compressible_block(rng, 777)])
+    Lane 0 takes a run of 3900 literals, whose token and run bytes need a chunk of their own, in a block
+    that encodes to 4095 bytes, right before the short sequences of the tie blocks. The 4000-byte match
+    follows a single literal here, so its 18 tail bytes take two chunks after the token's.
+    """
+    rng = new_rng(1009)
+    ties = tie_blocks(rng)
+    frames = [[literal_block(b"\xa5")], [literal_block(rng.randbytes(14))],
+              [designed_block(rng, [(3900, 23, 7)], BLOCK_BYTES)],
+              [length_block(rng)],
+              [designed_block(rng, [(1, 4000, 1)], BLOCK_BYTES)],
+              [offset_block(rng)],
+              ties[:2], ties[2:] + [compressible_block(rng, 777)]]
     return frames, 0, 0
 
 
 def violation_blocks(rng):
-    overlong = make_data(rng, BLOCK_BYTES + 40)
     return [
         text_block(rng, 20, [(4, 3, 2), (13, 0, 0)]),
-        text_block(rng, 64, [(10, 8, 5), (6, 0, 0), (40, 0, 0)]),
+        text_block(rng, 200, dense_sequences(200, [(10, 8, 5), (6, 0, 0)])),
         text_block(rng, 64, [(16, 8, 0), (40, 0, 0)]),
         text_block(rng, 64, [(16, 8, 17), (40, 0, 0)]),
         text_block(rng, 48, [(16, 8, 4), (20, 4, 0)]),
@@ -96,43 +144,79 @@ def violation_blocks(rng):
         text_block(rng, 120, [(40, 20, 10), (70, 0, 0)]),
         text_block(rng, 34, [(20, 10, 5), (4, 0, 0)]),
         text_block(rng, 40, [(29, 4, 10), (7, 0, 0)]),
-        compressible_block(rng, 300, beat_bytes={3: 3}),
-        compressible_block(rng, 300, beat_bytes={5: 0}),
-        compressible_block(rng, 300, beat_bytes={2: 12}),
-        Block(overlong, greedy_sequences(overlong[:BLOCK_BYTES])),
+        overlong_block(rng),
+        text_block(rng, 300, dense_sequences(300, [(4, 4, 1)]), beat_bytes={3: 3}),
+        text_block(rng, 300, dense_sequences(300, [(4, 4, 1)]), beat_bytes={5: 0}),
+        text_block(rng, 300, dense_sequences(300, [(4, 4, 1)]), beat_bytes={2: 12}),
         compressible_block(rng, 200, seq_last_late=True),
     ]
 
 
-def violations():
-    """Each bad block and the good block after it fill one turn, and lane 3 only gets good blocks."""
-    rng = new_rng(1004)
-    bad_blocks = violation_blocks(rng)
+def overlong_block(rng):
+    overlong = make_data(rng, BLOCK_BYTES + 40)
+    return Block(overlong, greedy_sequences(overlong[:BLOCK_BYTES]))
+
+
+GOOD_BETWEEN = 160
+
+
+def error_turns(rng, turns):
+    """Frames for turns of bad blocks, each but an overlong one followed by a short good block.
+
+    A turn without an overlong block opens with the good block that fills it to 4096 bytes, so that the lanes
+    take their long blocks side by side and the short ones follow. An empty turn is one good 4096-byte block
+    with raw_frame_end on every beat. Bad blocks that end their frame alternate with bad blocks that share a
+    frame with the good block after them, and every other good block carries 0xA5 above raw_bytes.
+    """
     frames = []
-    dealt_sizes = []
-
-    def lane_now():
-        return deal(dealt_sizes + [BLOCK_BYTES])[-1]
-
-    for index, bad in enumerate(bad_blocks):
-        while lane_now() == NUM_LANES - 1:
+    count = 0
+    for turn in turns:
+        if not turn:
             frames.append([compressible_block(rng, BLOCK_BYTES, frame_end_noise=True)])
-            dealt_sizes.append(BLOCK_BYTES)
-        good_size = BLOCK_BYTES - len(bad.raw) if len(bad.raw) < BLOCK_BYTES else BLOCK_BYTES
-        good = compressible_block(rng, good_size, data_noise=index % 2 == 0)
-        if index % 2:
-            frames += [[bad], [good]]
-        else:
-            frames.append([bad, good])
-        dealt_sizes += [len(bad.raw), good_size]
-
+            continue
+        if all(len(bad.raw) < BLOCK_BYTES for bad in turn):
+            short_bytes = sum(len(bad.raw) + GOOD_BETWEEN for bad in turn)
+            frames.append([compressible_block(rng, BLOCK_BYTES - short_bytes)])
+        for bad in turn:
+            if len(bad.raw) >= BLOCK_BYTES:
+                frames.append([bad])
+                continue
+            good = compressible_block(rng, GOOD_BETWEEN, data_noise=count % 2 == 0)
+            if count % 2:
+                frames += [[bad], [good]]
+            else:
+                frames.append([bad, good])
+            count += 1
     frames.append([compressible_block(rng, 500)])
+    return frames
 
-    # the model must flag exactly the bad blocks
+
+def check_errors(frames, bad_blocks, status):
+    """The model must flag exactly the bad blocks, and they must set exactly the given STATUS bits."""
     bad_ids = {id(block) for block in bad_blocks}
-    expected = [id(block) in bad_ids for frame in frames for block in frame]
-    if [block.error for block in run(frames).blocks] != expected:
-        raise ValueError("the violations case flags other blocks than the bad ones")
+    result = run(frames)
+    if [block.error for block in result.blocks] != [id(block) in bad_ids for frame in frames for block in frame]:
+        raise ValueError("an error case flags other blocks than the bad ones")
+    if result.status != status:
+        raise ValueError(f"an error case sets STATUS {result.status:#x}, not {status:#x}")
+
+
+def violations():
+    """Bad blocks on lanes 0 to 2, and only good ones on lane 3."""
+    rng = new_rng(1004)
+    bad = violation_blocks(rng)
+    frames = error_turns(rng, [bad[0:5], bad[5:9], bad[9:10], [], bad[10:14]])
+    check_errors(frames, bad, 0x7)
+    return frames, 0, 0
+
+
+def lane_errors():
+    """The bad blocks of violations on other lanes, with lane 3 given eleven blocks in one turn."""
+    rng = new_rng(1010)
+    bad = violation_blocks(rng)
+    second_overlong = overlong_block(rng)
+    frames = error_turns(rng, [bad[5:10], bad[10:12], bad[12:14], bad[0:5] + [second_overlong]])
+    check_errors(frames, bad + [second_overlong], 0xF)
     return frames, 0, 0
 
 
@@ -182,7 +266,9 @@ CASES = {
     "workload": workload,
     "incompressible": incompressible,
     "sizes": sizes,
+    "stalls": stalls,
     "violations": violations,
+    "lane_errors": lane_errors,
     "short_frames": short_frames,
     "config": config,
     "same_lane": same_lane,
@@ -198,7 +284,7 @@ def build(name):
     for lane, streams in enumerate(result.lanes):
         if not streams.raw:
             raise ValueError(f"case {name} leaves lane {lane} without blocks")
-    if name != "violations" and result.status:
+    if name not in ("violations", "lane_errors") and result.status:
         raise ValueError(f"case {name} breaks a sequence rule")
     if name == "workload":
         covered = result.raw_bytes / sum(len(streams.sequences) for streams in result.lanes)

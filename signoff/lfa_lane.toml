@@ -57,3 +57,9 @@ output_ns = [0.0, 5.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+# coverage
+[[coverage.exclude]]
+module = "lfa_encoder"
+text = ["plan_tail <= current_main_done ? current_tail_bytes : 5'd0;"]
+reason = "a head chunk is sent only for 3840 literals or more, so the main chunk after it never finishes the sequence"

@@ -40,12 +40,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after floorplan and the chains are stitched after global placement"
 
-# In functional mode the scan ports carry nothing, and get the partitions' 40% edge share of the period.
+# Scan ports carry data in shift mode only. In functional mode they keep a bound with the whole cycle
+# inside the chip.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.3838]
-output_ns = [0.0, 0.3838]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
 
 # crossings
 [[crossing]]
@@ -75,3 +76,9 @@ reason = "the held configuration is loaded only when the synchronized request is
 scheme = "qualified"
 from = ["snapshot_errors", "snapshot_frames"]
 reason = "the APB side reads the snapshot only in the cycle its synchronized acknowledge rises, and the core leaves it alone until the next request"
+
+# coverage
+[[coverage.exclude]]
+module = "lfa_encoder"
+text = ["plan_tail <= current_main_done ? current_tail_bytes : 5'd0;"]
+reason = "a head chunk is sent only for 3840 literals or more, so the main chunk after it never finishes the sequence"

@@ -502,6 +502,7 @@ module oxpecker_lfa_tb;
   longint last_raw_cycle = -1;
   longint traffic_start_cycle = 0;
   longint window_bytes = 0;
+  longint egress_window_bytes = 0;
   longint idle_cycles = 0;
   bit traffic_on = 0;
 
@@ -510,8 +511,8 @@ module oxpecker_lfa_tb;
   longint frame_done_cycles [$];
 
   // E1 is the first clk edge that samples rst_n low and R1 the first that samples it high again. Outputs
-  // show reset values after E5, and core flops leave reset at R5, so the handshake outputs sampled at E6
-  // up to R5 must be low.
+  // show reset values after E5, and core flops leave reset at R5, so the handshake outputs, eg_last and
+  // eg_bytes sampled at E6 up to R5 must be low.
   always @(posedge clk) begin
     bit moved;
     int beat_bytes;
@@ -542,6 +543,8 @@ module oxpecker_lfa_tb;
           if (seq_ready[k]) fail($sformatf("m%0d_seq_ready high %0s", k, core_edge_name()));
         end
         if (eg_valid) fail($sformatf("eg_valid high %0s", core_edge_name()));
+        if (eg_last || eg_bytes != 0)
+          fail($sformatf("eg_last %0d eg_bytes %0d %0s", eg_last, eg_bytes, core_edge_name()));
       end
 
       // raw bytes accepted
@@ -574,6 +577,8 @@ module oxpecker_lfa_tb;
         if (first_egress_cycle < 0) begin
           first_egress_cycle = cycle;
           first_egress_time = $realtime;
+        end else begin
+          egress_window_bytes += eg_bytes;
         end
         last_egress_cycle = cycle;
         words_taken++;
@@ -769,15 +774,28 @@ module oxpecker_lfa_tb;
     apb_wait_for(ADDR_STATUS, {28'h0, status}, ~CONFIG_BUSY, 40, "status at the end");
   endtask
 
-  task automatic print_rate();
+  // The raw rate counts the bytes taken from the first egress word to the last raw beat, and the egress
+  // rate the bytes that leave after the first word up to the last. A floor of 0 only prints the figure.
+  task automatic print_rate(input real raw_floor, input real egress_floor);
     longint span = last_raw_cycle - first_egress_cycle;
-    if (first_egress_cycle < 0 || span <= 0) begin
+    longint egress_span = last_egress_cycle - first_egress_cycle;
+    real raw_rate;
+    real egress_rate;
+
+    if (first_egress_cycle < 0 || span <= 0 || egress_span <= 0) begin
       fail("no throughput window: the last raw beat was taken before the first egress word left");
       return;
     end
-    $display("FIGURE raw_bytes_per_cycle %.2f", real'(window_bytes) / real'(span));
+    raw_rate = real'(window_bytes) / real'(span);
+    egress_rate = real'(egress_window_bytes) / real'(egress_span);
+    $display("FIGURE raw_bytes_per_cycle %.2f", raw_rate);
+    $display("FIGURE egress_bytes_per_cycle %.2f", egress_rate);
     $display("FIGURE window_start_ns %.1f", first_egress_time / 1.0ns);
     $display("FIGURE window_end_ns %.1f", last_raw_time / 1.0ns);
+    if (raw_rate < raw_floor)
+      fail($sformatf("%s: %.2f raw bytes per cycle, below %.2f", case_name, raw_rate, raw_floor));
+    if (egress_rate < egress_floor)
+      fail($sformatf("%s: %.2f egress bytes per cycle, below %.2f", case_name, egress_rate, egress_floor));
   endtask
 
   task automatic print_cycles();
@@ -785,7 +803,8 @@ module oxpecker_lfa_tb;
   endtask
 
   // Runs one case from reset to its end checks.
-  task automatic plain_run(input string name, input bit configure, input bit rate);
+  task automatic plain_run(input string name, input bit configure, input bit rate, input real raw_floor = 0.0,
+                           input real egress_floor = 0.0);
     load_expected(name);
     load_matchers(name);
     release_resets();
@@ -797,7 +816,7 @@ module oxpecker_lfa_tb;
     @(negedge clk);
     start_matchers();
     wait_traffic_done();
-    if (rate) print_rate();
+    if (rate) print_rate(raw_floor, egress_floor);
     print_cycles();
     check_end(meta[11][3:0], meta[12], meta[12]);
   endtask
@@ -822,9 +841,11 @@ module oxpecker_lfa_tb;
   endtask
 
   // In core_reset the workload runs with the after_reset configuration programmed, so every frame before
-  // the reset carries that header. rst_n falls once a third of the words have left and stays low for
-  // at least 40 clk cycles, while the APB registers are read back. The after_reset case is offered from
-  // the first cycle after rst_n rises and is compared word for word with its own vectors. FRAME_COUNT
+  // the reset carries that header. Once a third of the words have left, eg_ready is held low for 60
+  // cycles from a cycle that shows a frame's last word, and rst_n falls 30 cycles into that, so the reset
+  // finds eg_valid and eg_last high and words in the egress FIFO. rst_n stays low for at least 40 clk
+  // cycles, while the APB registers are read back. The after_reset case is offered from the first cycle
+  // after rst_n rises and is compared word for word with its own vectors. FRAME_COUNT
   // keeps the frames handed over before the reset. A snapshot takes well under 500 cycles, so every
   // frame that ended 500 cycles before E1 is counted, and none that ended after E5 can be.
   task automatic core_reset_run();
@@ -856,7 +877,11 @@ module oxpecker_lfa_tb;
     start_matchers();
 
     wait (words_taken >= word_count / 3);
-    @(negedge clk);
+    do @(negedge clk); while (!(eg_valid && eg_last));
+    ready_hold_low = 60;
+    eg_ready = 0;
+    repeat (30) @(negedge clk);
+    if (!(eg_valid && eg_last)) fail("the last word of a frame is not waiting when the core reset starts");
     rst_n = 0;
     fall_cycle = cycle;
     fork
@@ -952,14 +977,14 @@ module oxpecker_lfa_tb;
   endtask
 
   // The apb run checks reset values with a read in the first cycle after presetn rises, then read and
-  // write, errors, and the violations case for the STATUS bits and their write-one-to-clear.
+  // write, errors, and the lane_errors case for the STATUS bits and their write-one-to-clear.
   task automatic apb_run();
     logic [31:0] data;
     logic slverr;
     logic [3:0] status;
 
-    load_expected("violations");
-    load_matchers("violations");
+    load_expected("lane_errors");
+    load_matchers("lane_errors");
 
     repeat (5) @(negedge pclk);
     presetn = 1;
@@ -1005,7 +1030,7 @@ module oxpecker_lfa_tb;
     apb_expect(ADDR_CONFIG, 32'h21);
     apb_expect(ADDR_DICT_ID, 32'h0000_0001);
 
-    // violations traffic with the case's registers
+    // bad blocks on every lane, with the case's registers
     program_config(meta[9], meta[10]);
     sink_restart(0);
     traffic_start_cycle = cycle;
@@ -1018,7 +1043,7 @@ module oxpecker_lfa_tb;
 
     // write one to clear, a bit at a time
     status = meta[11][3:0];
-    if (status == 0) fail("case violations sets no STATUS bit");
+    if (status == 0) fail("case lane_errors sets no STATUS bit");
     for (int b = 0; b < 4; b++) begin
       apb_write(ADDR_STATUS, ~(32'h1 << b) & 32'hFFFF_FEF0);
       apb_expect(ADDR_STATUS, {28'h0, status}, 32'hF);
@@ -1040,18 +1065,25 @@ module oxpecker_lfa_tb;
     $display("test %s seed %0d clk period %.4f ns", test, seed, period_ns);
 
     case (test)
-      "workload": plain_run("workload", 0, 1);
-      "incompressible": plain_run("incompressible", 0, 1);
+      // The workload must reach the specification's 24 raw bytes per cycle, and incompressible 4096-byte
+      // blocks need 4104 egress bytes every 171 cycles, which is 24.0 bytes per cycle.
+      "workload": plain_run("workload", 0, 1, 24.0);
+      "incompressible": plain_run("incompressible", 0, 1, 0.0, 24.0);
       "egress_stall": egress_stall_run();
       "sizes": begin
         ready_style = READY_PERIODIC;
         set_stalls(10, 10, 0, 0, 0, 0);
         plain_run("sizes", 0, 0);
       end
+      // Lanes 0 and 2 offer sequences ahead of their raw bytes in violations and behind them in apb, lanes 1
+      // and 3 the other way round, so every lane drains a bad block both ways.
       "violations": begin
         ready_style = READY_RANDOM;
         ready_low_percent = 25;
-        set_stalls(15, 15, 2, 2, 20, 80);
+        u_matcher0.set_stalls(seed, 0, 15, 5, 3, 0, 20, 80);
+        u_matcher1.set_stalls(seed, 1, 5, 15, 0, 3, 20, 80);
+        u_matcher2.set_stalls(seed, 2, 15, 5, 3, 0, 20, 80);
+        u_matcher3.set_stalls(seed, 3, 5, 15, 0, 3, 20, 80);
         plain_run("violations", 0, 0);
       end
       "short_frames": plain_run("short_frames", 0, 1);
@@ -1062,17 +1094,21 @@ module oxpecker_lfa_tb;
         ready_style = READY_RANDOM;
         ready_low_percent = 40;
         ready_burst_permille = 3;
-        u_matcher0.set_stalls(seed, 0, 30, 10, 8, 0, 100, 400);
-        u_matcher1.set_stalls(seed, 1, 10, 30, 0, 30, 100, 400);
-        u_matcher2.set_stalls(seed, 2, 30, 10, 8, 0, 100, 400);
-        u_matcher3.set_stalls(seed, 3, 10, 30, 0, 30, 100, 400);
-        plain_run("sizes", 0, 0);
+        u_matcher0.set_stalls(seed, 0, 30, 10, 5, 0, 100, 400);
+        u_matcher1.set_stalls(seed, 1, 10, 30, 0, 10, 100, 400);
+        u_matcher2.set_stalls(seed, 2, 30, 10, 5, 0, 100, 400);
+        u_matcher3.set_stalls(seed, 3, 10, 30, 0, 10, 100, 400);
+        plain_run("stalls", 0, 0);
       end
       "core_reset": core_reset_run();
       "apb_reset": apb_reset_run();
       "apb": begin
         ready_style = READY_RANDOM;
         ready_low_percent = 10;
+        u_matcher0.set_stalls(seed, 0, 5, 15, 0, 3, 20, 80);
+        u_matcher1.set_stalls(seed, 1, 15, 5, 3, 0, 20, 80);
+        u_matcher2.set_stalls(seed, 2, 5, 15, 0, 3, 20, 80);
+        u_matcher3.set_stalls(seed, 3, 15, 5, 3, 0, 20, 80);
         apb_run();
       end
       default: fail($sformatf("unknown test '%s'", test));
