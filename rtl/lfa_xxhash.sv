@@ -197,7 +197,8 @@ module lfa_xxhash
     localparam int LEVELS = tree_levels(multiplier_constant(m));
     localparam int HEIGHT = tree_height(multiplier_constant(m));
 
-    logic bits [LEVELS + 1][32][HEIGHT];
+    // The simulator would see one signal looping through every adder level, so the array is split.
+    logic bits [LEVELS + 1][32][HEIGHT] /* verilator split_var */;
 
     // partial product bits
     for (genvar c = 0; c < 32; c++) begin : g_column
