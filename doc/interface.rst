@@ -336,8 +336,8 @@ Core reset
 
 Let E1 be the first rising edge of ``clk`` at which ``rst_n`` is sampled low. The reset passes two synchronizer
 flops, one distribution register in the top, and one register at the edge of each level, so every core flop
-loads its reset value at E5. From then until the reset ends, ``m{k}_raw_ready``, ``m{k}_seq_ready`` and
-``eg_valid`` are low. Transfers that complete at E1 to E5 are discarded. When ``rst_n`` rises, let R1 be the first
+loads its reset value at E5. From then until the reset ends, ``m{k}_raw_ready``, ``m{k}_seq_ready``,
+``eg_valid``, ``eg_last`` and ``eg_bytes`` are low. Transfers that complete at E1 to E5 are discarded. When ``rst_n`` rises, let R1 be the first
 edge that samples it high; core flops leave reset at R5.
 
 A core reset alone resets all four lanes, the packer and the top's core logic. Traffic in flight is lost,
