@@ -15,9 +15,10 @@ orfs = $(MAKE) -j1 -C $(FLOW_HOME) --no-print-directory \
 	WORK_HOME=$(BUILD_DIR)/$(1)
 results = $(BUILD_DIR)/$(1)/results/asap7/$(1)/base
 
-.PHONY: all place abstracts check-floorplan clean cts route gds views signoff \
+.PHONY: all place abstracts check-floorplan clean cts route gds views partition-views signoff \
 	$(addsuffix -synth,$(LEVELS)) $(addsuffix -floorplan,$(LEVELS)) $(addsuffix -place,$(LEVELS)) \
-	$(addsuffix -check,$(LEVELS)) $(addsuffix -abstract,$(PARTITIONS)) $(addprefix clean-,$(LEVELS))
+	$(addsuffix -check,$(LEVELS)) $(addsuffix -abstract,$(PARTITIONS)) $(addprefix clean-,$(LEVELS)) \
+	$(foreach stage,cts grt route gds views,$(addsuffix -$(stage),$(LEVELS)))
 
 all: place
 
@@ -62,9 +63,43 @@ $(addsuffix -check,$(LEVELS)): %-check:
 
 check-floorplan: $(addsuffix -check,$(LEVELS))
 
-# later stages
-cts route gds views signoff:
-	@echo "make $@: the flow ends at placement for now (make place)" >&2
+# clock tree, routing and GDS of one level
+# Each stage brings the earlier ones up to date. The global route alone can be judged
+# before detailed routing starts.
+$(addsuffix -cts,$(LEVELS)): %-cts:
+	$(call orfs,$*) cts
+
+$(addsuffix -grt,$(LEVELS)): %-grt:
+	$(call orfs,$*) grt
+
+$(addsuffix -route,$(LEVELS)): %-route:
+	$(call orfs,$*) route
+
+$(addsuffix -gds,$(LEVELS)): %-gds:
+	$(call orfs,$*) finish
+
+# hand-off views of a routed level
+# Each corner's timing view comes from a session of its own.
+$(addsuffix -views,$(LEVELS)): %-views: %-gds
+	for corner in slow typical fast; do \
+	  $(call orfs,$*) CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
+	    RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
+	done
+
+# all three levels
+# The partitions run side by side on four threads each, to GDS and views, and the top
+# then builds its tree against their routed views on eight.
+partition-views:
+	$(MAKE) -j2 NUM_CORES=4 $(addsuffix -views,$(PARTITIONS))
+
+cts route gds: partition-views
+	$(MAKE) $(TOP)-$@
+
+views: partition-views
+	$(MAKE) $(TOP)-views
+
+signoff:
+	@echo "make signoff: not written yet" >&2
 	@exit 1
 
 $(addprefix clean-,$(LEVELS)): clean-%:
@@ -74,7 +109,8 @@ clean: $(addprefix clean-,$(LEVELS))
 
 # continuous integration
 # The README's test command: the model's tests, the bench and its mutants at every level, the lane through
-# global placement with the floorplan check, and signoff's early checks at every level.
+# detailed placement with the floorplan check, and signoff's early checks on the placed partitions and the
+# synthesized top, whose synthesis reads the partitions' placed views.
 CI_DIR := $(BUILD_DIR)/ci
 CI_LANE := $(call results,lfa_lane)
 
@@ -90,11 +126,13 @@ ci-function:
 		--out $(CI_DIR)/function_$(level) &&) true
 
 ci-lane:
-	$(call orfs,lfa_lane) NUM_CORES=8 $(CI_LANE)/3_3_place_gp.odb
-	$(PYTHON) flow/check_floorplan.py lfa_lane $(CI_LANE)/3_3_place_gp.odb
+	$(call orfs,lfa_lane) NUM_CORES=8 $(CI_LANE)/3_place.odb
+	$(PYTHON) flow/check_floorplan.py lfa_lane $(CI_LANE)/3_place.odb
 
-ci-early: ci-lane lfa_packer-synth $(TOP)-synth
-	signoff run signoff/lfa_lane.toml --early $(CI_LANE)/3_3_place_gp.odb --out $(CI_DIR)/early_lfa_lane
-	signoff run signoff/lfa_packer.toml --early $(call results,lfa_packer)/1_2_yosys.v \
+ci-early: ci-lane
+	$(MAKE) NUM_CORES=8 abstracts
+	$(MAKE) NUM_CORES=8 $(TOP)-synth
+	signoff run signoff/lfa_lane.toml --early $(CI_LANE)/3_place.odb --out $(CI_DIR)/early_lfa_lane
+	signoff run signoff/lfa_packer.toml --early $(call results,lfa_packer)/3_place.odb \
 		--out $(CI_DIR)/early_lfa_packer
 	signoff run signoff/$(TOP).toml --early $(call results,$(TOP))/1_2_yosys.v --out $(CI_DIR)/early_$(TOP)

@@ -189,7 +189,7 @@ def check_lane():
     check_pins(r"(raw|seq)_.*", "west", 0.0, band_top)
     check_pins(r"(rd_.*|rel_valid|blk_(valid|tag|raw|start.*|size.*|checksum.*))", "east", 0.0, READ_PORT_WINDOW)
     check_pins(r"clk", "east", 0.0, band_top)
-    check_pins(r"scan_(in|out).*", "south")
+    check_pins(r"scan_(in|out).*", "east", READ_PORT_WINDOW, band_top)
 
 
 def check_packer():
@@ -253,7 +253,8 @@ def check_top():
     column = (b["u_lane0"][2], b["u_lane2"][0])
     check_pins(r"eg_.*", "north", *column, axis=0)
     check_pins(r"clk", "south", *column, axis=0)
-    check_pins(r"(apb_.*|pclk|presetn|scan_.*)", "south")
+    check_pins(r"(apb_.*|pclk|presetn)", "south")
+    check_pins(r"scan_.*", "south", *column, axis=0)
     for lane, edge in ((0, "west"), (1, "west"), (2, "east"), (3, "east")):
         rect = b[f"u_lane{lane}"]
         check_pins(rf"m{lane}_.*", edge, rect[1], rect[3])

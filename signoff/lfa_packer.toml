@@ -2,10 +2,15 @@
 include = "signoff/lfa_packer.limits.toml"
 design = "designs/lfa_packer.json"
 
+# Another database is checked with -D stage=3_place, or with -D results=DIR for a copy elsewhere.
+[vars]
+results = "build/lfa_packer/results/asap7/lfa_packer/base"
+stage = "6_final"
+
 [files]
-synth = "build/lfa_packer/results/asap7/lfa_packer/base/1_2_yosys.v"
-odb = "build/lfa_packer/results/asap7/lfa_packer/base/6_final.odb"
-gds = "build/lfa_packer/results/asap7/lfa_packer/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/$stage.odb"
+gds = "$results/$stage.gds"
 
 [[mode]]
 name = "func"

@@ -3,10 +3,15 @@ include = "signoff/oxpecker_lfa.limits.toml"
 design = "designs/oxpecker_lfa.json"
 patience = 3
 
+# Another database is checked with -D stage=3_place, or with -D results=DIR for a copy elsewhere.
+[vars]
+results = "build/oxpecker_lfa/results/asap7/oxpecker_lfa/base"
+stage = "6_final"
+
 [files]
-synth = "build/oxpecker_lfa/results/asap7/oxpecker_lfa/base/1_2_yosys.v"
-odb = "build/oxpecker_lfa/results/asap7/oxpecker_lfa/base/6_final.odb"
-gds = "build/oxpecker_lfa/results/asap7/oxpecker_lfa/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/$stage.odb"
+gds = "$results/$stage.gds"
 
 [[mode]]
 name = "func"
@@ -40,26 +45,19 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after floorplan and the chains are stitched after global placement"
 
-# Scan ports carry data in shift mode only. In functional mode they keep a bound with the whole cycle
-# inside the chip.
+# Scan chain ports carry data in shift mode only. In functional mode they keep a bound with nearly the
+# whole cycle inside the chip.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.096]
+output_ns = [0.0, 0.096]
 
 # crossings
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
-modes = ["func"]
 reason = "each reset pin reaches only its own two-flop synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "scan enable selects the scan input of every synchronizer flop, so the reset pins reach no flop in shift"
 
 [[crossing]]
 scheme = "synchroniser"

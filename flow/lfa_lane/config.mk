@@ -46,6 +46,19 @@ export PDN_TCL = $(LANE_FLOW_DIR)/pdn.tcl
 export PRE_IO_PLACEMENT_TCL = $(LANE_FLOW_DIR)/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
+export POST_DETAIL_PLACE_TCL = $(LFA_ROOT)/flow/common/place_repair.tcl
+
+
+# clock tree
+# Timing repair waits for the post-tree hook, which reads the constraints again once the
+# tree exists. Partitions keep extra hold margin, because flat timing reads hold inside a
+# block a few picoseconds worse than the block alone.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(LFA_ROOT)/flow/common/cts_prepare.tcl
+export POST_CTS_TCL = $(LFA_ROOT)/flow/common/cts_repair.tcl
+export LFA_SDC = $(LFA_ROOT)/flow/sdc/lfa_lane_func.sdc
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 15
 
 # routing
 export MIN_ROUTING_LAYER = M2

@@ -30,10 +30,8 @@ foreach pin [read_port_pins ""] {
 set_io_pin_constraint -region left:2-[expr {$band_top - 2}] \
   -pin_names [get_ports {raw_* seq_*}]
 
-# clock, reset and status towards the central column
+# clock, reset, status and scan towards the central column
+# The scan pins face the column too. On the lane's other edges they would face a channel or the
+# die edge under a lane, where the top has no rows for the buffers of a long scan net.
 set_io_pin_constraint -region right:[expr {$read_port_window + 1}]-[expr {$band_top - 2}] \
-  -pin_names [get_ports {clk rst_n scan_en ingest_en st_seq_error blk_raw_size* blk_frame_end}]
-
-# scan chains
-set_io_pin_constraint -region bottom:[expr {$die_width / 2}]-[expr {$die_width - 2}] \
-  -pin_names [get_ports {scan_in* scan_out*}]
+  -pin_names [get_ports {clk rst_n scan_en ingest_en st_seq_error blk_raw_size* blk_frame_end scan_in* scan_out*}]

@@ -47,6 +47,25 @@ export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/pins.tcl
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
+export POST_DETAIL_PLACE_TCL = $(LFA_ROOT)/flow/common/place_repair.tcl
+
+# Beside the packer the column is all channel and packer, with no rows for 121 um. A
+# buffer that global placement leaves on a net across that stretch must be legalized
+# into the column above or below it, not 180 um away in a port strip, so the vertical
+# search reaches past the packer. ORFS passes its own variable to the placement step
+# only, so the flow's later hooks read the same window under a second name.
+export LEGALIZE_ARGS = -max_displacement {40 130}
+export DETAIL_PLACEMENT_ARGS = $(LEGALIZE_ARGS)
+
+# clock tree
+# Timing repair waits for the post-tree hook, which reads the constraints again once the
+# tree exists.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(LFA_ROOT)/flow/common/cts_prepare.tcl
+export POST_CTS_TCL = $(LFA_ROOT)/flow/common/cts_repair.tcl
+export LFA_SDC = $(LFA_ROOT)/flow/sdc/oxpecker_lfa_func.sdc
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 10
 
 # routing
 export MIN_ROUTING_LAYER = M2

@@ -68,7 +68,9 @@ foreach {low high axis} {u_lane1 u_lane0 y u_lane3 u_lane2 y u_lane0 u_packer x 
 
 # plain channels
 # The channels carry only the nets between the partitions. Rows are cut out of them,
-# so that neither cells nor taps land there.
+# so that neither cells nor taps land there, and a placement blockage over each keeps
+# the global placer from spreading cells into them. Buffers that timing-driven placement
+# adds late can still fall inside, and detailed placement moves them out.
 set lane0 [part_box [dict get $parts u_lane0]]
 set lane1 [part_box [dict get $parts u_lane1]]
 set lane2 [part_box [dict get $parts u_lane2]]
@@ -118,4 +120,9 @@ foreach row [$block getRows] {
       incr index
     }
   }
+}
+
+foreach channel $channels {
+  lassign [lmap value $channel {ord::microns_to_dbu $value}] x0 y0 x1 y1
+  odb::dbBlockage_create $block $x0 $y0 $x1 $y1
 }

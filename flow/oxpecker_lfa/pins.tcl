@@ -34,5 +34,7 @@ set_io_pin_constraint -region top:$column -pin_names [get_ports {eg_*}]
 set_io_pin_constraint -region bottom:$column \
   -pin_names [get_ports {clk rst_n pclk presetn scan_en apb_*}]
 
-# scan chains along the south edge
-set_io_pin_constraint -region bottom:* -pin_names [get_ports {scan_in* scan_out*}]
+# scan chains
+# The lanes' scan pins face the column, and only the column has top rows along the south edge
+# for the buffers of these long nets, so every chain port sits below it.
+set_io_pin_constraint -region bottom:$column -pin_names [get_ports {scan_in* scan_out*}]

@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Scan shift simulation of a placed level: shifts a pseudo-random stream through every chain and checks it at scan_out."""
+"""Scan shift simulation of a placed level: shifts a pseudo-random stream through every chain and checks it at scan_out.
+
+At the top the partitions' placed databases are given too, and each partition chain is checked from the top's own
+scan_in port to its scan_out port.
+"""
 
 import argparse
 import random
@@ -20,15 +24,21 @@ def fail(message):
 
 
 def netlist_from_odb(odb, work):
-    """A placed database written out as Verilog, physical cells included."""
-    netlist = work / (odb.stem + ".v")
-    script = work / (odb.stem + "_write.tcl")
-    script.write_text(f"read_db {odb.resolve()}\nwrite_verilog {netlist.resolve()}\n")
+    """A placed database written out as Verilog under its block's name, physical cells included.
+
+    Every level's database is 3_place.odb, so the file name cannot come from the database's.
+    """
+    script = work / "write_netlist.tcl"
+    script.write_text(f"read_db {odb.resolve()}\n"
+                      f"set netlist {work.resolve()}/[[ord::get_db_block] getName].v\n"
+                      "write_verilog $netlist\n"
+                      "puts \"netlist $netlist\"\n")
     result = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", str(script)],
                             capture_output=True, text=True)
-    if result.returncode != 0 or not netlist.exists():
-        fail(f"openroad could not write {netlist}: {result.stdout[-400:]}{result.stderr[-400:]}")
-    return netlist
+    written = re.search(r"^netlist (\S+)$", result.stdout, re.M)
+    if result.returncode != 0 or not written or not Path(written[1]).exists():
+        fail(f"openroad could not write a netlist of {odb}: {result.stdout[-400:]}{result.stderr[-400:]}")
+    return Path(written[1])
 
 
 def cell_models(netlists, work):
@@ -71,11 +81,19 @@ def read_chains(specs):
     chains = {}
     for spec in specs:
         path, _, offset = spec.partition(":")
+        found = {}
         for line in Path(path).read_text().splitlines():
             if not line.strip() or line.startswith("#"):
                 continue
             index, clock, length = line.split()[:3]
-            chains[int(index) + int(offset or 0)] = (clock, int(length))
+            port = int(index) + int(offset or 0)
+            if port in chains:
+                fail(f"scan port {port} has a chain in two records")
+            chains[port] = found[port] = (clock, int(length))
+        if not found:
+            fail(f"{path} holds no chain")
+        lengths = [length for _, length in found.values()]
+        print(f"{path}: ports {min(found)} to {max(found)}, {len(found)} chains of {min(lengths)} to {max(lengths)} flops")
     return chains
 
 
@@ -85,6 +103,8 @@ def testbench(top, ports, chains, cycles, seed):
     missing = sorted(set(range(width)) - chains.keys())
     if missing:
         fail(f"scan ports {missing} have no chain record")
+    if max(chains) >= width:
+        fail(f"chain records name scan port {max(chains)}, but {top} has {width}")
     clocks = sorted({clock for clock, _ in chains.values()})
     generator = random.Random(seed)
     lines = ["`timescale 1ns/1ps", "module scan_flush_tb;"]
@@ -132,9 +152,9 @@ def testbench(top, ports, chains, cycles, seed):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--top", required=True)
-    parser.add_argument("--odb", action="append", default=[], help="placed database of the top or of a partition")
+    parser.add_argument("--odb", action="append", default=[], help="placed database of the level, or of one of its partitions")
     parser.add_argument("--netlist", action="append", default=[], help="placed netlist, in place of a database")
-    parser.add_argument("--chains", action="append", required=True, help="scan_chains.txt[:first port at this level]")
+    parser.add_argument("--chains", action="append", required=True, help="scan_chains.txt[:scan port of its chain 0 at this level]")
     parser.add_argument("--model", action="append", default=[], help="model of a macro")
     parser.add_argument("--work", required=True)
     parser.add_argument("--seed", type=int, default=1)

@@ -23,7 +23,11 @@ if {[info exists ::HOLD_SCAN_EN]} {
 }
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# A timing view is written without the drivers, because the view would count the clock
+# port's driver into every arc.
+if {![info exists ::TIMING_VIEW]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 set outside [at_mean_arrival clk]

@@ -22,7 +22,11 @@ if {[info exists ::HOLD_SCAN_EN]} {
 }
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# A timing view is written without the drivers, because the view would count the clock
+# port's driver into every arc.
+if {![info exists ::TIMING_VIEW]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 set_load 10 [get_ports {eg_valid eg_last eg_data[*] eg_bytes[*]}]
 
@@ -42,30 +46,38 @@ set_input_delay {*}$core_outside -min 0 [get_ports eg_ready]
 set_output_delay {*}$core_outside -max 624 [get_ports {eg_valid eg_last eg_data[*] eg_bytes[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {eg_valid eg_last eg_data[*] eg_bytes[*]}]
 
-# APB, and the pclk scan chain (165)
-set apb_inputs [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*] scan_in[165]}]
+# APB
+set apb_inputs [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}]
 set_input_delay {*}$apb_outside -max 5000 $apb_inputs
 set_input_delay {*}$apb_outside -min 0 $apb_inputs
-set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr scan_out[165]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 set_output_delay {*}$apb_outside -max 5000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
-# scan ports on clk
-# They carry nothing in functional mode and are held only to the partitions' edge share, 40% of the
-# period (383.8 ps) outside, which leaves the top's wire to a partition pin 20%.
+# scan ports
+# A scan path only carries data in shift mode, where it has 5 ns outside of 10 ns. Here the chain ports
+# get 10% of the period outside, so that each path stays timed and buffered with nearly the whole cycle
+# inside the chip, and no test path is held to a functional budget that it never has to meet. Chain 165
+# is the pclk chain.
 set scan_inputs {}
 set scan_outputs {}
 for {set chain 0} {$chain < 165} {incr chain} {
   lappend scan_inputs [get_ports "scan_in\[$chain\]"]
   lappend scan_outputs [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$core_outside -max 383.8 $scan_inputs
+set_input_delay {*}$core_outside -max 96 $scan_inputs
 set_input_delay {*}$core_outside -min 0 $scan_inputs
-set_output_delay {*}$core_outside -max 383.8 $scan_outputs
+set_output_delay {*}$core_outside -max 96 $scan_outputs
 set_output_delay {*}$core_outside -min 0 $scan_outputs
+set_input_delay {*}$apb_outside -max 96 [get_ports {scan_in[165]}]
+set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[165]}]
+set_output_delay {*}$apb_outside -max 96 [get_ports {scan_out[165]}]
+set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[165]}]
 
-# scan enable, as in the partitions
-set_input_delay {*}$core_outside -max 192 [get_ports scan_en]
+# scan enable
+# It is held low in this mode and changes only between shift and capture, so the flow gives its tree to
+# every scan flop and partition pin the whole cycle.
+set_input_delay {*}$core_outside -max 0 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 
 # reset pins

@@ -1,0 +1,20 @@
+# Timing view of one corner and the abstract LEF of a routed level
+
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
+read_spef $::env(RESULTS_DIR)/6_final.spef
+
+# constraints without drivers, against the built tree
+set ::TIMING_VIEW 1
+set ::clock_tree_built 1
+source $::env(LFA_SDC)
+set_propagated_clock [all_clocks]
+
+# The model carries the tree's insertion delay, not the source latency.
+set_clock_latency -source 0 [all_clocks]
+
+set corner $::env(CORNERS)
+write_timing_model $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+if { $corner eq "slow" } {
+  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+}

@@ -1,0 +1,102 @@
+Runs
+====
+
+Each run that decided something has a record of its own in this folder. Timing is the
+scratch analysis of the stage's database at SS for setup and at FF for hold, with 5% OCV,
+10% on the SRAMs, 29 ps and 8 ps of uncertainty and every scan flop and clock gate in
+place. Before the clock tree, clocks are ideal and parasitics come from placement. Area is
+OpenROAD's design area (cells and macros over the core).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - 001
+     - lfa_lane
+     - placement
+     - +15.7
+     - 0
+     - not run
+     - not run
+     - not run
+     - 19,016
+   * - 001
+     - lfa_packer
+     - placement
+     - +83.1
+     - 0
+     - +1.6
+     - not run
+     - not run
+     - 2,065
+   * - 001
+     - oxpecker_lfa
+     - detailed placement failed (DPL-0036)
+     -
+     -
+     -
+     - not run
+     - not run
+     -
+   * - 002
+     - lfa_lane
+     - placement
+     - +0.4
+     - 0
+     - -14.0
+     - not run
+     - not run
+     - 19,021
+   * - 002
+     - oxpecker_lfa
+     - placement
+     - -136.0
+     - -1.93
+     - +0.2
+     - not run
+     - not run
+     - 156,077
+   * - 003
+     - oxpecker_lfa
+     - placement
+     - +8.7
+     - 0
+     - +0.2
+     - not run
+     - not run
+     - 156,077
+   * - 004
+     - lfa_lane
+     - placement
+     - +0.4
+     - 0
+     - -14.0
+     - not run
+     - not run
+     - 19,021
+   * - 004
+     - lfa_packer
+     - placement
+     - +83.1
+     - 0
+     - +1.6
+     - not run
+     - not run
+     - 2,065
+   * - 004
+     - oxpecker_lfa
+     - placement
+     - +4.3
+     - 0
+     - +0.3
+     - not run
+     - not run
+     - 156,078
