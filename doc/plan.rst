@@ -168,6 +168,74 @@ every partition edge see the same mean arrival. Each partition builds its own tr
 target. The SRAM clock pins hang on the lane's register tree about 60 ps early, because the SRAM's 50 ps hold
 time would otherwise cost several hold buffers on each of its 264 inputs.
 
+Size
+----
+
+The cell counts of the statement of work are estimates. Trial synthesis of the full RTL (ORFS synthesis
+with ``flow/synth/synth.tcl`` and LVT cells, in the synthesis step of ``runs/004_place_all_levels.rst`` and
+the trial in ``runs/005_literal_width.rst``) gives these counts, the SRAMs not counted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 18 18 24
+
+   * - Level
+     - Planned cells
+     - Synthesized cells
+     - Flops
+     - Standard-cell area (um2)
+   * - ``lfa_lane``
+     - 21,000
+     - 46,605
+     - 7,617
+     - 5,879
+   * - ``lfa_packer``
+     - 23,000
+     - 11,732
+     - 3,395
+     - 
+   * - ``oxpecker_lfa`` (own logic)
+     - 12,000
+     - 12,655
+     - 5,341
+     - 
+
+The lane is more than twice its estimate. The two xxHash32 engines take about a third of its cells, because
+each keeps its four accumulators in carry-save form and multiplies by constants with carry-save trees to fit
+the period, and the row buffers, the read pipeline and the byte queues add about 7,600 flops. The packer
+needs about half of its estimate. The locked size limits (1.5 times 42,000, 46,000 and 24,000 cells) hold at
+every level.
+
+``LIT_BYTES`` was tried at 6, 7 and 8. The lane's count moves by 270 cells (0.6%) over that range, which is
+within the run-to-run spread of the logic mapper, so no value brings the lane materially nearer 21,000. At 6
+the incompressible case drops to 23.96 raw bytes a cycle, below the 24 that the specification requires, and 7
+saves 102 cells for 26 ps less slack in the encoder before placement. We keep ``LIT_BYTES`` at 8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 22 22 20
+
+   * - ``LIT_BYTES``
+     - Lane cells
+     - Workload (bytes a cycle)
+     - Incompressible
+     - 4100-byte frames
+   * - 6
+     - 46,335
+     - 26.66
+     - 23.96
+     - 24.24
+   * - 7
+     - 46,503
+     - 26.95
+     - 27.95
+     - 24.24
+   * - 8
+     - 46,605
+     - 26.98
+     - 31.10
+     - 24.24
+
 Floorplan
 ---------
 
@@ -177,11 +245,14 @@ Utilization is standard-cell plus macro area over core area on the scan netlist 
 Lane
 ~~~~
 
-The eight SRAMs cover 8 x 33.25 x 46.8 = 12,449 um2. With 21,000 cells at about 0.12 um2 (2,520 um2), 53%
-gives a lane of (12,449 + 2,520) / 0.53 = 28,243 um2. The SRAMs form two rows along the lane's outer edge, each
+The eight SRAMs cover 8 x 33.25 x 46.8 = 12,449 um2. With the planned 21,000 cells at about 0.12 um2
+(2,520 um2), 53% would give a lane of (12,449 + 2,520) / 0.53 = 28,243 um2. The scan netlist at floorplan has
+6,435 um2 of cells, so 53% gives (12,449 + 6,435) / 0.53 = 35,630 um2, a core of 171.0 x 207.4 um. The SRAMs form two rows along the lane's outer edge, each
 row [raw MY][spine][raw R0][enc MY][spine][enc R0], so that every pin edge faces a spine and the SRAMs' backs
 abut. With 19 um spines a row is 4 x 33.25 + 2 x 19 = 171 um wide, and two rows are 93.6 um tall. The logic band
-below them takes the rest, so the lane is about 171 x 167 um (aspect 1.02). The raw spine carries the raw write
+below them takes the rest, 113.8 um, so the lane core is 171.0 x 207.4 um (aspect 1.21). The outline adds a
+2.16 um margin on every side for the power grid's edges, which makes 175.34 x 211.68 um, and the height is a
+multiple of 2.16 um so that rows and M4 tracks both line up with the SRAMs on the north edge. The raw spine carries the raw write
 bus and its 4:1 read AND-OR, the encoded spine the encoded ones. The AND-OR is placed along the spine at the
 SRAMs' pin rows, because 1,024 read wires gathered at the foot of a spine would need more vertical tracks than
 the spine has (first review, R11).
@@ -193,31 +264,37 @@ port faces the packer and every matcher port faces the die edge.
 Packer and top
 ~~~~~~~~~~~~~~
 
-With about 23,000 cells (2,760 um2), 52% gives a packer of 5,300 um2, about 44 x 120 um. Its long edges carry
-two lanes' read ports each, over 500 pins an edge.
+The plan's 23,000 packer cells at 52% gave about 44 x 120 um. The scan netlist needs a core of only
+31.8 x 116.6 um at 52%, an outline of 36.07 x 120.96 um with the grid margin. The height is set by the two
+read ports that face it on each long edge (2 x 54 um and the 12 um channel between the lanes), and each long
+edge carries two lanes' read, descriptor and release pins, 646 pins at a 0.144 um pitch.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 30 50
+   :widths: 16 26 58
 
    * - Block
      - Outline (um)
      - Place in the top (south-west origin)
    * - top
-     - 440 x 346 (1.27:1)
+     - 440.75 x 436.59 (1.01:1)
      - 
    * - lane
-     - 171 x 167
-     - ``u_lane0`` (15, 179) R0, ``u_lane1`` (15, 0) MX, ``u_lane2`` (254, 179) MY, ``u_lane3`` (254, 0) R180
+     - 175.34 x 211.68
+     - ``u_lane0`` (15.07, 224.21) R0, ``u_lane1`` (15.07, 0.55) MX, ``u_lane2`` (250.40, 224.21) MY,
+       ``u_lane3`` (250.40, 0.55) R180
    * - packer
-     - 44 x 120
-     - (198, 113)
+     - 36.07 x 120.96
+     - (202.37, 158.26)
 
-The width adds up as 15 + 171 + 12 + 44 + 12 + 171 + 15 = 440 um: a 15 um strip of top rows at each die edge
-for the matcher port buffers (rows under 14 um get no taps, first review R6), the lanes, two 12 um channels
-and the central column. The height is 167 + 12 + 167 = 346 um, and the packer is centred on it. The central
-column holds the top's egress logic north of the packer and the sequencer, header and APB logic south of it.
-Egress pins sit on the north edge above the column, APB and scan pins on the south edge.
+The width adds up as 15.07 + 175.34 + 11.96 + 36.07 + 11.96 + 175.34 + 15.01 = 440.75 um: a 15 um strip of top
+rows at each die edge for the matcher port buffers (first review, R6), the lanes, two 12 um channels and the
+central column. The height is 0.55 + 211.68 + 11.98 + 211.68 + 0.70 = 436.59 um, and the packer is centred
+on it. The lane's larger size took the top from the plan's 440 x 346 um to a near square. The channels are
+routing only: no rows are cut into them, and placement blockages keep the top's cells out. Placing a partition
+can move it by half a track, so the channels are aimed at 11.96 um. The central column holds the top's egress
+logic north of the packer and the sequencer, header and APB logic south of it. Egress pins sit on the north
+edge above the column, APB and scan pins on the south edge under the column.
 
 Power
 -----

@@ -100,3 +100,12 @@ OpenROAD's design area (cells and macros over the core).
      - not run
      - not run
      - 156,078
+   * - 005
+     - lfa_lane
+     - synthesis (``LIT_BYTES`` 6, 7, 8)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 18,006 / 18,009 / 18,018
