@@ -107,8 +107,29 @@ $(addprefix clean-,$(LEVELS)): clean-%:
 
 clean: $(addprefix clean-,$(LEVELS))
 
+# the project's own checks on the placed databases
+.PHONY: own-checks scan-flush xcheck reports
+
+own-checks: scan-flush xcheck reports check-floorplan
+
+scan-flush:
+	$(PYTHON) flow/scan/scan_flush.py --top $(TOP) --odb $(call results,$(TOP))/3_place.odb \
+		--odb $(call results,lfa_lane)/3_place.odb --odb $(call results,lfa_packer)/3_place.odb \
+		$(foreach base,0 32 64 96,--chains $(call results,lfa_lane)/scan_chains.txt:$(base)) \
+		--chains $(call results,lfa_packer)/scan_chains.txt:128 --chains $(call results,$(TOP))/scan_chains.txt \
+		--model rtl/models/fakeram7_64x256.sv --work $(BUILD_DIR)/scan_flush
+
+xcheck:
+	tests/xcheck/run.sh
+
+reports:
+	$(foreach level,$(PARTITIONS),$(PYTHON) flow/reports/utilization.py $(level) \
+		$(call results,$(level))/2_1_floorplan.odb &&) true
+	$(foreach level,$(LEVELS),$(PYTHON) flow/reports/slvt_share.py $(level) $(call results,$(level))/3_place.odb &&) true
+
 # continuous integration
-# The README's test command: the model's tests, the bench and its mutants at every level, the lane through
+# The README's test command: the model's tests, the bench and its mutants at every level, the four-state
+# reset check, the lane through
 # detailed placement with the floorplan check, and signoff's early checks on the placed partitions and the
 # synthesized top, whose synthesis reads the partitions' placed views.
 CI_DIR := $(BUILD_DIR)/ci
@@ -116,7 +137,7 @@ CI_LANE := $(call results,lfa_lane)
 
 .PHONY: ci ci-model ci-function ci-lane ci-early
 
-ci: ci-model ci-function ci-lane ci-early
+ci: ci-model ci-function ci-lane ci-early xcheck
 
 ci-model:
 	$(PYTHON) -m pytest -q model
