@@ -127,6 +127,17 @@ reports:
 		$(call results,$(level))/2_1_floorplan.odb &&) true
 	$(foreach level,$(LEVELS),$(PYTHON) flow/reports/slvt_share.py $(level) $(call results,$(level))/3_place.odb &&) true
 
+# layout pictures for the documents, shrunk to a small palette image
+.PHONY: pictures
+picture_resolution = $(if $(filter $(1),$(TOP)),0.5,$(if $(filter $(1),lfa_packer),0.12,0.25))
+
+pictures:
+	mkdir -p doc/images
+	$(foreach level,$(LEVELS),PICTURE_ODB=$(call results,$(level))/3_place.odb \
+		PICTURE_PNG=doc/images/$(level)_place.png PICTURE_RESOLUTION=$(call picture_resolution,$(level)) \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -threads 4 -exit flow/picture.tcl && \
+		convert doc/images/$(level)_place.png -resize '800x800>' -colors 64 PNG8:doc/images/$(level)_place.png &&) true
+
 # continuous integration
 # The README's test command: the model's tests, the bench and its mutants at every level, the four-state
 # reset check, the lane through
