@@ -137,3 +137,64 @@ Second review
      - ``blk_tag`` toggles for each new block, and the sequencer and the packer take a descriptor only when its
        tag differs from the last one they took from that lane.
      - ``same_lane`` (4500-byte frames)
+
+Third review
+------------
+
+The revised plan (ring buffers, tags, the measured sizes, the split header and the scan ports) was reviewed
+again in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - A block sent as 513 beats of ``raw_bytes`` 4 counts 2,052 bytes at the matcher but 4096 at the lane, which
+       takes 8 bytes a beat and closes it there. The matcher keeps its turn on that port while the sequencer
+       moves on, and every later frame is built from other frames' blocks.
+     - medium
+     - The dealing rule counts the bytes the lane keeps (8 a beat but a well-formed last beat, at most 4096 a
+       block), for the matchers as for the sequencer, and the model deals that way.
+     - model test ``test_short_beats_count_eight_bytes_in_a_turn``; no bench case yet sends such a block
+       followed by more frames (open)
+   * - T2
+     - The plan said every funnel input takes one credit at issue and END two, while a credit comes back only
+       per word. An incompressible frame then takes 134 credits and returns 129, and the packer stops in the
+       fourth frame.
+     - medium
+     - The documents now say what the packer does: an input takes a credit for each word it will complete.
+     - ``incompressible``, ``egress_stall``, frames ending 29 bytes before the end mark under a stalled egress
+   * - T3
+     - The header's configuration was defined at the moment the first block is found ready, which no port shows
+       and the RTL does not use. With a full command queue, or two copies in quick succession, a frame could
+       be specified with values it does not carry.
+     - medium
+     - The header uses the copy held when the HEADER command issues, with that copy's own checksum. A frame
+       whose first block becomes ready while CONFIG_BUSY reads 1 may use either copy.
+     - ``config``, ``apb_reset`` (frames that start after CONFIG_BUSY reads 0)
+   * - T4
+     - "A row write that meets a read waits one cycle" needs more than one row of buffer: a block's short last
+       row can follow a delayed row at once and meet the next read.
+     - low
+     - The plan states the two-row buffer of each copy, which the RTL has.
+     - random traffic in every run; a directed case of a 32k + 1 to 8 byte block in step with reads is not
+       written (open)
+   * - T5
+     - A core reset during a status snapshot could hand the APB side a count that is being cleared.
+     - low
+     - Not taken as stated: the snapshot registers have no reset, so the data held for the APB side stays.
+       The core can take a new snapshot right after the reset while the APB side still sees the old
+       acknowledge, so the interface now says that the frames and error events of a snapshot in flight at a
+       core reset may be lost.
+     - ``core_reset`` (frame count checked with that allowance)
+   * - T6
+     - Four descriptors a lane and turns of 4096 bytes hold frames of 600 bytes to about 15 raw bytes a cycle.
+     - low
+     - Not changed. The specification's rate is for frames of 4 KB and more, and the plan now states the rate
+       of short frames.
+     - none (throughput model only)

@@ -165,7 +165,10 @@ Dealing rule
 
 Blocks are dealt to the four matcher ports in turns. After a core reset the turn is at port 0. A turn stays on
 one port until the raw bytes of the blocks given to it in that turn add up to 4096 or more, and then moves to
-the next port (3 wraps to 0). A frame's last block does not end a turn. With 4500-byte frames, for example,
+the next port (3 wraps to 0). The bytes counted for a block are those that the lane keeps (see Encoding and the
+raw fallback): 8 for every beat except a ``raw_last`` beat with ``raw_bytes`` of 1 to 8, and at most 4096 a
+block. A matcher that counts a malformed block otherwise moves its turn at another block than the top does, and
+every later frame is then built from the wrong blocks until a core reset. A frame's last block does not end a turn. With 4500-byte frames, for example,
 port 0 gets the first frame's 4096-byte block, port 1 its 404-byte block and then the second frame's 4096-byte
 block, port 2 that frame's 404-byte block and the third frame's 4096-byte block, and so on. The top applies
 the same rule to the raw sizes that the lanes report, so it reads the blocks back in frame order.
@@ -189,7 +192,8 @@ When a block breaks a sequence rule, the lane drains each stream up to its own l
 up to ``raw_last`` (at most 4096), stores them raw, and sets the port's error bit in STATUS. Every literal
 copy and match skip stops at ``raw_last``. A block that reaches 4096 raw bytes without ``raw_last`` is closed at
 4096 bytes, and the raw bytes that follow up to ``raw_last`` are dropped. The block's frame end is always the
-``raw_frame_end`` of its ``raw_last`` beat. The frame stays valid whatever the matcher sends.
+``raw_frame_end`` of its ``raw_last`` beat. Each stored block stays a valid LZ4 block whatever the matcher
+sends.
 
 The lane takes 8 bytes from every beat except a ``raw_last`` beat with ``raw_bytes`` of 1 to 8, which gives
 ``raw_bytes`` bytes. A beat with ``raw_bytes`` outside the rules therefore still gives 8 bytes, and the block
@@ -237,7 +241,12 @@ content checksum.
      - 00 00 00 00
 
 With the reset values of the registers the header is 04 22 4D 18 70 40 AD. A frame's header is built from the
-configuration that the core holds when the sequencer finds the frame's first block ready.
+configuration that the core holds when the sequencer issues the frame's HEADER command to the packer. It does
+so once the frame's first block is ready, a command credit is free and the header checksum of the core's
+current copy is ready. A frame whose first block becomes ready while CONFIG_BUSY reads 1 may use either copy,
+always with that copy's own header checksum. A frame whose first block becomes ready after CONFIG_BUSY reads 0
+uses the new values, so software that needs a frame to use new values writes them, waits for CONFIG_BUSY to
+read 0, and then lets the matchers start the frame.
 
 Words
 ~~~~~
@@ -310,9 +319,7 @@ A write while a copy is in flight marks the configuration dirty, and another cop
 ends, so the core always ends up with the last values written. A write in the same cycle as a copy starts
 leaves that copy with the old values and the configuration dirty. CONFIG_BUSY reads 1 from the write until the
 core has acknowledged the last copy. The core computes the header checksum each time a copy arrives, which
-takes 67 clk edges without a dictionary ID and 89 with one, and starts no frame until it is ready. A frame whose first block is found ready before a copy arrives uses the
-previous values. Software that needs a frame to use new values writes them, waits for CONFIG_BUSY to read 0,
-and then lets the matchers start the frame.
+takes 67 clk edges without a dictionary ID and 89 with one, and starts no frame until it is ready.
 
 Status snapshot
 ~~~~~~~~~~~~~~~
@@ -320,7 +327,8 @@ Status snapshot
 The core keeps an error event bit for each port and a count of the frames sent since the last snapshot. The
 APB domain takes a snapshot continuously through a four-phase handshake. Each snapshot ORs the captured error
 events into STATUS.ERROR and adds the captured frames to FRAME_COUNT, and the core clears what it handed over.
-FRAME_COUNT therefore keeps its value through a core reset and returns to 0 only with ``presetn``. A write of 1 to an ERROR bit in the same pclk
+FRAME_COUNT therefore keeps its value through a core reset and returns to 0 only with ``presetn``. The frames
+and error events of a snapshot in flight when the core resets may be lost. A write of 1 to an ERROR bit in the same pclk
 cycle as a snapshot that sets that bit leaves the bit set, so an event is never lost. A snapshot takes some tens
 of core cycles, so STATUS and FRAME_COUNT lag the core by that much.
 
@@ -355,8 +363,8 @@ at P3, and ``apb_pready`` is low from then until the reset ends. After ``presetn
 at the third ``pclk`` edge that samples it high, so the first transfer after an APB reset can see a few wait
 states. A transfer that completes at P1 to P3 may be
 lost. An APB reset alone returns every register to its reset value and then sends a copy of the reset
-configuration to the core, which uses it from the next frame whose first block is found ready after the copy
-arrives. The core keeps running, and the matchers are not held.
+configuration to the core, which uses it from the first HEADER command issued after that copy's header checksum
+is ready. The core keeps running, and the matchers are not held.
 
 Where requests meet
 -------------------
@@ -369,8 +377,8 @@ Where requests meet
      - Outcome
    * - APB write to CONFIG or DICT_ID while a copy is in flight
      - The copy in flight completes with the old values, a further copy follows with the new ones.
-   * - A frame's first block is found ready in the cycle a copy arrives
-     - The header uses the copy that the core held at the start of that cycle.
+   * - A copy arrives while a frame's first block waits for its HEADER command
+     - The header checksum is computed again, and the frame uses the new copy.
    * - Write 1 to an ERROR bit in the cycle a snapshot sets it
      - The bit stays set.
    * - A lane presents a new descriptor in the cycle it receives a release
@@ -562,10 +570,15 @@ the lane's directions reversed. It takes ``blk_valid``, ``blk_tag``, ``blk_raw``
      - one-cycle pulse for each word that leaves the top's FIFO; the packer starts with 16 credits
 
 For a BLOCK command the packer waits for a new descriptor from that lane, then issues the size word, one row
-read a cycle, and the checksum. It sends ``rel_valid`` at least 2 cycles after its last row read, so that the
-read reaches the SRAM before the lane can reuse the row. Every funnel input (a row, a size word, a checksum or a
-header) takes one egress credit when it is issued, and END takes two, because the end mark can complete one
-word and then close the frame's short word.
+read a cycle, and the checksum. It sends ``rel_valid`` 2 cycles after its last row read, so that the read
+reaches the SRAM before the lane can reuse the row. A HEADER command goes into the funnel as 4-byte inputs (two
+for 7 bytes, three for 11), and END as one input of four zero bytes.
+
+Every funnel input takes, when it is issued, one egress credit for each word that it will complete: a row, a
+size word, a checksum or a part of the header takes 0 or 1, and END takes 0 to 2, because the end mark can
+complete one word and then close the frame's short word. The packer issues an input only while it holds one
+credit (two for END), so rows already in the read pipeline always have room. Each word that leaves the top's
+FIFO returns one credit, so the credits in the packer and the words in flight always add up to 16.
 
 Read latency
 ~~~~~~~~~~~~

@@ -21,9 +21,12 @@ the four lanes must finish one every 684 cycles. A lane takes at most 8 raw byte
 to 32 bytes a cycle. An incompressible block leaves as 4104 bytes (size word, data and checksum), which needs
 4104 / 171 = 24.0 bytes a cycle, and the packer spends 128 + 2 = 130 of the 171 cycles on it.
 
-The engine reaches 24 raw bytes a cycle when the sequences cover at least 6 raw bytes each on average. Each
-lane handles one sequence a cycle, so four lanes at 6 bytes a sequence give exactly 24. Shorter sequences lower
-the rate in proportion: 4-byte matches alone give 16.
+The engine reaches 24 raw bytes a cycle for frames of 4096 bytes and more when the sequences cover at least 6
+raw bytes each on average. Each lane handles one sequence a cycle, so four lanes at 6 bytes a sequence give
+exactly 24. Shorter sequences lower the rate in proportion: 4-byte matches alone give 16. Frames below about
+1 KB go slower, because a turn of short frames holds more blocks than the four that a lane can keep, and the
+packer spends inputs on every block's fields and every frame's header and end mark. A throughput model (not a
+bench run) gives about 15 raw bytes a cycle for 600-byte frames and 18 for 800-byte frames.
 
 Levels and units
 ----------------
@@ -89,8 +92,8 @@ filling, less one row, and the filling block reaches its last row long after the
 
 The packer's reads have no handshake, so a read always wins its SRAM. Rows are interleaved over the four SRAMs,
 and the packer reads one row a cycle in ring order, so a row write that meets a read waits exactly one cycle.
-Raw rows come at most every four cycles and encoded rows at most every two, so one cycle of wait is absorbed by
-a row buffer.
+Rows wait in a two-row buffer for each copy, which the ring write and the hash share. Two rows cover a row that
+meets a read followed at once by the block's short last row, which then meets the next read.
 
 The encoder handles one sequence a cycle when its token, literals, offset and run bytes fit in the 16 bytes that
 row assembly takes a cycle, and spills the rest into following cycles. It copies up to ``LIT_BYTES`` literals a
@@ -105,8 +108,11 @@ checksum and releases the block. The funnel packs every byte into 32-byte words 
 closes each frame with a word flagged last.
 
 Each funnel input can complete at most one word, because an input holds at most 32 bytes and the funnel holds
-fewer than 32 between words. The packer therefore reserves one egress credit for every input when it issues the
-read or the insert, and two for the end mark, which can complete a word and then close the frame's short word.
+fewer than 32 between words. The packer knows from the sizes whether an input will complete a word, so it takes
+one egress credit for each input that will, when it issues the read or the insert, and up to two for the end
+mark, which can complete a word and then close the frame's short word. It issues only while it holds a credit
+(two for the end mark). A credit comes back for each word that leaves the top's FIFO, so no credit is lost to
+the inputs, such as size words, that complete no word.
 The credit loop is about 13 cycles: read issue, 7 cycles to the crossbar, the funnel, the packer's output
 register, the top's slice, the FIFO and the credit's way back. With 16 credits the packer can keep 16 / 13 x 32
 = 39 bytes a cycle in flight, more than the egress carries, with room for one more slice. Eight credits would
@@ -126,9 +132,9 @@ Top
 
 The top holds the block sequencer, the header unit, the egress path, the APB slave and register file, and the
 reset synchronizers. The sequencer deals by the blocks' raw sizes, exactly as the matchers do, and takes a
-lane's descriptor only when its tag is new (second review, S2 and S4). The header unit latches the
-configuration when a frame's first block is found ready and computes the header checksum with a small xxHash32
-engine. The egress path is the packer's output register, one register slice in the central column, and a
+lane's descriptor only when its tag is new (second review, S2 and S4). The header unit computes the header
+checksum of each configuration copy with a small xxHash32 engine, and a frame's header uses the copy held when
+the sequencer issues its HEADER command. The egress path is the packer's output register, one register slice in the central column, and a
 16-entry FIFO with the output register at the north edge. Only the output register's load enable depends on
 ``eg_ready``.
 

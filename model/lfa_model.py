@@ -237,6 +237,12 @@ def beat_count(beat):
     return BEAT_BYTES
 
 
+def turn_bytes(block):
+    # a block's share of a turn: the bytes the lane keeps, at most 4096
+    kept = sum(beat_count(beat) for beat in raw_beats(block, 0))
+    return min(kept, BLOCK_BYTES)
+
+
 def split_raw_stream(beats):
     blocks = []
     kept = bytearray()
@@ -382,8 +388,8 @@ def run(frames, config=0, dict_id=0):
         for index, block in enumerate(frame):
             flat.append((block, int(index == len(frame) - 1)))
 
-    # matchers deal the blocks
-    dealt = deal([len(block.raw) for block, _ in flat])
+    # matchers deal the blocks, counting bytes as the lane keeps them
+    dealt = deal([turn_bytes(block) for block, _ in flat])
     lanes = [LaneStreams() for _ in range(NUM_LANES)]
     for (block, frame_end), lane in zip(flat, dealt):
         lanes[lane].raw += raw_beats(block, frame_end)

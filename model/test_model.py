@@ -9,8 +9,8 @@ import pytest
 import xxhash
 
 import gen_cases
-from lfa_model import (Block, beat_count, deal, frame_header, lane_blocks, raw_beats, sequence_error,
-                       sequence_items, xxh32)
+from lfa_model import (Block, beat_count, deal, frame_header, lane_blocks, raw_beats, run, sequence_error,
+                       sequence_items, turn_bytes, xxh32)
 from lfa_seqgen import greedy_sequences, make_data, new_rng
 
 CASE_NAMES = list(gen_cases.CASES)
@@ -218,3 +218,16 @@ def test_overlong_block_is_cut():
 def test_dealing_turns():
     assert deal([4096, 404] * 4) == [0, 1, 1, 2, 2, 3, 3, 0]
     assert deal([1, 1, 4096, 1]) == [0, 0, 0, 1]
+
+
+def test_short_beats_count_eight_bytes_in_a_turn():
+    # 513 beats of 4 bytes: the lane keeps 8 a beat and closes the block at 4096, so the turn moves on
+    raw = bytes(range(256)) * 9
+    faults = {"beat_bytes": {index: 4 for index in range(513)}}
+    short = Block(raw[:2056], [(2056, 0, 0)], faults)
+    assert turn_bytes(short) == 4096
+    follower = Block(bytes(2100), [(2100, 0, 0)])
+    frames = [[short, follower]] + [[Block(bytes(range(200)), [(200, 0, 0)])] for _ in range(3)]
+    result = run(frames)
+    assert result.lanes[0].blocks[0].error
+    assert [len(streams.blocks) for streams in result.lanes] == [1, 4, 0, 0]
