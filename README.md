@@ -13,15 +13,15 @@ routing, GDS and the sign-off run are open (see Status).
 
 ## Targets and results
 
-Figures come from commit `FIGURES_COMMIT` unless a row says otherwise; each names the run that made it.
+Function figures come from `make ci` at commit dbc3ce3, placement figures from run 004 in `runs/` (`make place` on the flow of commit 4adafcc, whose RTL is the same). SRAM paths rest on the SRAM's typical-only Liberty and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| raw bytes per cycle, sustained workload | at least 24 | 26.97 | `signoff run signoff/oxpecker_lfa.toml --only design,bench` (bench figure) |
-| raw bytes per cycle, 4100-byte frames of 6-byte sequences | 24 | 24.22 | bench `+test=short_frames` |
+| raw bytes per cycle, sustained workload | at least 24 | 26.97 | bench `+test=workload`, figure `bench_raw_bytes_per_cycle` |
+| raw bytes per cycle, 4100-byte frames of 6-byte sequences | 24 | 24.22 | bench `+test=short_frames` (printed, not checked: its window is about 600 cycles) |
 | line and branch coverage | 90% (from RTL freeze) | 100% and 100% at every level | `signoff run signoff/NAME.toml --only coverage` at commit 9cb881e |
-| testbench runs | all pass | 12 of 12 | same |
-| mutants caught (all, control), top / lane / packer | 26 of 30, 14 of 20 | 28, 19 / 27, 18 / 28, 20 | `signoff run signoff/NAME.toml --only mutants` at commit 9cb881e |
+| testbench runs | all pass | 12 of 12 at every level | `make ci` |
+| mutants caught (all, control), top / lane / packer | 26 of 30, 14 of 20 | 28, 19 / 27, 18 / 28, 20 | `make ci` |
 | placed setup slack at SS (959.6 ps, OCV and uncertainty in), lane / packer / top | within 5% of the period (-48 ps) | +0.4 / +83.1 / +4.3 ps | `make place`, run 004 in `runs/` |
 | placed hold slack at FF before hold repair, lane / packer / top | repaired at the clock tree | -14.0 / +1.6 / +0.3 ps | run 004 |
 | utilization at floorplan, lane / packer | 53% / 52% | 53.25% / 52.05% | `flow/reports/utilization.py` |
@@ -36,8 +36,10 @@ Figures come from commit `FIGURES_COMMIT` unless a row says otherwise; each name
 Closed: the specification and interface specification, the reference model, the RTL of all three levels,
 the testbench, constraints for both modes, synthesis, scan insertion, floorplans, power grids and placement of
 every level. Open: clock trees, routing, GDS, partition views from routed layouts, the whole sign-off run,
-flat timing and the per-SRAM read table, coverage at 90%, and RTL freeze. `signoff/pending` lists each open
-sign-off item with its figure.
+flat timing and the per-SRAM read table, and RTL freeze. No whole sign-off run has been made yet, so
+`signoff/pending` does not exist; `make ci` runs the checks that need no layout (lock, design, bench, mutants)
+and signoff's early checks. The logic checks (size, structure, equivalence, crossings, gate-level simulation)
+pass on the placed databases, as `runs/logic_preview.rst` records, and must run again on the final layouts.
 
 ## Using it
 
