@@ -109,3 +109,12 @@ OpenROAD's design area (cells and macros over the core).
      - not run
      - not run
      - 18,006 / 18,009 / 18,018
+   * - 006
+     - all
+     - RTL (bench, mutants, coverage)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
