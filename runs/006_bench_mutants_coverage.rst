@@ -53,4 +53,4 @@ ends with a 4095-literal block, the only length up to 4096 that reaches the ``li
 and the stalls case has a 4000-byte match after a single literal. One line is excluded with its reason in
 ``signoff/lfa_lane.toml`` and ``signoff/oxpecker_lfa.toml``: a head chunk is sent only for 3840 literals or more,
 so the main chunk after it can never finish the sequence. Coverage is not yet part of ``make ci``. Gate-level
-simulation was not run after the last bench change.
+simulation of the synthesized and placed netlists passed with this bench afterwards (``runs/logic_preview.rst``).
