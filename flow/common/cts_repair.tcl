@@ -46,50 +46,138 @@ if { [env_var_exists_and_non_empty CLOCK_INSERTION_PS] } {
 }
 
 # SRAM clock pins on the register tree
-# Each macro joins the tree net whose driver switches closest to 60 ps before the mean
-# register latency, among those within 40 um of its pin. The early clock covers the
-# macro's 50 ps hold time on its inputs without hold buffers.
+# Each macro gets a buffer beside its clock pin, because the pin's 25 fF at the end of a
+# spine's wire would slow the edge by 90 ps. The buffers of a spine share the tree net
+# that brings their clock nearest 60 ps before the registers' average. A few nets near
+# the spine are tried with the buffers in place, since the wire from the tap counts as
+# much as the tap itself. The early clock covers the macro's 50 ps hold time on its
+# inputs without hold buffers.
+proc ::late_register_arrival { } {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    if { [get_property [get_cells -of_objects $pin] ref_name] eq "fakeram7_64x256" } {
+      continue
+    }
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+
+proc ::sram_arrival { pins } {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
 if { [info exists ::sram_clock_pins] && [llength $::sram_clock_pins] } {
   set block [ord::get_db_block]
-  set latency [::register_latency]
-  set wanted [expr {$latency - 60.0}]
-  set nets [::tree_nets]
+  set wanted [expr {[::late_register_arrival] - 60.0}]
+
+  # spines, as runs of clock pins less than 30 um apart across the lane
+  set located {}
   foreach entry $::sram_clock_pins {
-    lassign $entry name -
-    set iterm [[$block findInst $name] findITerm clk]
-    lassign [$iterm getAvgXY] -> pin_x pin_y
-    set best {}
+    set iterm [[$block findInst [lindex $entry 0]] findITerm clk]
+    lassign [$iterm getAvgXY] -> x y
+    lappend located [list $x $y $iterm]
+  }
+  set spines {}
+  set spine {}
+  foreach entry [lsort -integer -index 0 $located] {
+    if { [llength $spine] && [lindex $entry 0] - [lindex $spine end 0] > [ord::microns_to_dbu 30.0] } {
+      lappend spines $spine
+      set spine {}
+    }
+    lappend spine $entry
+  }
+  lappend spines $spine
+
+  # tree nets near each spine, with the arrival at their driver
+  set nets [::tree_nets]
+  set taps {}
+  foreach spine $spines {
+    set x [expr {round([tcl::mathop::+ {*}[lmap entry $spine {lindex $entry 0}]] / [llength $spine])}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap entry $spine {lindex $entry 1}]] / [llength $spine])}]
+    set near {}
     foreach net $nets {
-      set driver ""
-      foreach candidate [$net getITerms] {
-        if { [$candidate isOutputSignal] } {
-          set driver $candidate
+      foreach driver [$net getITerms] {
+        if { ![$driver isOutputSignal] } {
+          continue
+        }
+        lassign [$driver getAvgXY] -> driver_x driver_y
+        if { abs($driver_x - $x) + abs($driver_y - $y) > [ord::microns_to_dbu 120.0] } {
+          continue
+        }
+        set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+        lappend near [list [get_property $pin arrival_max_rise] $net]
+      }
+    }
+    if { ![llength $near] } {
+      utl::error FLW 412 "No clock tree net lies within 120 um of the SRAMs at x [ord::dbu_to_microns $x] um."
+    }
+    lappend taps [list $x $near]
+  }
+
+  # a buffer a macro, the spine's buffers tried on each tap
+  # The first round guesses 40 ps from the tap to the pins. The second ranks the taps again
+  # with the delay that the best of the first round showed.
+  set index 0
+  foreach spine $spines tap $taps {
+    lassign $tap x near
+    set inputs {}
+    set pins {}
+    foreach entry $spine {
+      lassign $entry - y iterm
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] sram_clock_$index]
+      set output [odb::dbNet_create $block sram_clock_$index]
+      [$buffer findITerm Y] connect $output
+      $iterm connect $output
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      lappend inputs [$buffer findITerm A]
+      lappend pins [get_pins [[$iterm getInst] getName]/clk]
+      incr index
+    }
+    set best {}
+    set offset 40.0
+    set tried {}
+    foreach round {1 2} {
+      set ranked [lsort -real -index 0 [lmap candidate $near {
+        list [expr {abs([lindex $candidate 0] + $offset - $wanted)}] {*}$candidate
+      }]]
+      foreach candidate [lrange $ranked 0 5] {
+        lassign $candidate - tap_arrival net
+        if { [lsearch -exact $tried $net] >= 0 } {
+          continue
+        }
+        lappend tried $net
+        foreach input $inputs {
+          $input connect $net
+        }
+        estimate_parasitics -placement
+        set arrival [::sram_arrival $pins]
+        if { $best eq {} || abs($arrival - $wanted) < [lindex $best 0] } {
+          set best [list [expr {abs($arrival - $wanted)}] $net [expr {$arrival - $tap_arrival}]]
+        }
+        foreach input $inputs {
+          $input disconnect
         }
       }
-      if { $driver eq "" } {
-        continue
-      }
-      lassign [$driver getAvgXY] -> x y
-      if { abs($x - $pin_x) + abs($y - $pin_y) > [ord::microns_to_dbu 40.0] } {
-        continue
-      }
-      set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-      set arrival [get_property $pin arrival_max_rise]
-      set error [expr {abs($arrival - $wanted)}]
-      if { $best eq {} || $error < [lindex $best 0] } {
-        set best [list $error $net]
-      }
+      set offset [lindex $best 2]
     }
-    if { $best eq {} } {
-      utl::error FLW 412 "No clock tree net lies within 40 um of $name."
+    foreach input $inputs {
+      $input connect [lindex $best 1]
     }
-    $iterm connect [lindex $best 1]
   }
   estimate_parasitics -placement
+  set registers [::late_register_arrival]
   foreach entry $::sram_clock_pins {
     set pin [get_pins [lindex $entry 0]/clk]
-    utl::info FLW 413 [format "%s clock at %.1f ps, registers at %.1f ps" [get_full_name $pin] \
-      [get_property $pin arrival_max_rise] [::register_latency]]
+    utl::info FLW 413 [format "%s clock at %.1f ps, registers at %.1f ps on average" \
+      [get_full_name $pin] [get_property $pin arrival_max_rise] $registers]
   }
 }
 
@@ -99,7 +187,13 @@ if { [info exists ::sram_clock_pins] && [llength $::sram_clock_pins] } {
 set ::clock_tree_built 1
 source $::env(LFA_SDC)
 estimate_parasitics -placement
+
+# The kit's delay cells are barred from logic and freed here for hold repair only. Each
+# gives several buffers' worth of delay on the inputs, whose hold budget starts at the
+# mean clock edge.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing_helper
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 
 detailed_placement {*}[env_var_or_empty LEGALIZE_ARGS]
 check_placement -verbose

@@ -52,7 +52,8 @@ export PRE_CTS_TCL = $(LFA_ROOT)/flow/common/cts_prepare.tcl
 export POST_CTS_TCL = $(LFA_ROOT)/flow/common/cts_repair.tcl
 export LFA_SDC = $(LFA_ROOT)/flow/sdc/lfa_packer_func.sdc
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 6
+include $(LFA_ROOT)/flow/common/clock.mk
 
 # routing
 export MIN_ROUTING_LAYER = M2

@@ -65,7 +65,7 @@ export PRE_CTS_TCL = $(LFA_ROOT)/flow/common/cts_prepare.tcl
 export POST_CTS_TCL = $(LFA_ROOT)/flow/common/cts_repair.tcl
 export LFA_SDC = $(LFA_ROOT)/flow/sdc/oxpecker_lfa_func.sdc
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 5
 
 # routing
 export MIN_ROUTING_LAYER = M2
