@@ -49,13 +49,15 @@ project's sign-off. Python packages are in `model/requirements.txt`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, bench and mutants at every level, the lane through global placement with the floorplan check, and signoff's early checks at every level |
+| `make ci` | the test command (`.ci/run` installs the Python packages and calls it): model tests, lock, design, bench and mutants at every level, the lane through detailed placement with the floorplan and scan check, signoff's early checks on the placed partitions and the synthesized top, and the four-state reset check; about 30 minutes on 15 cores |
 | `make place` | all three levels through detailed placement, with the partitions' placed views for the top |
 | `make check-floorplan` | floorplan and scan targets on the placed databases |
+| `make own-checks` | the whole-top scan flush, the four-state reset check, utilization and SLVT share, and the floorplan check |
+| `make pictures` | the layout pictures in `doc/images/` |
 | `python3 model/gen_cases.py` | regenerates the test vectors in `tests/cases/` |
 | `tests/xcheck/run.sh` | four-state reset check in Icarus |
 
-`build/` holds every result and can be deleted.
+`build/` holds every result and can be deleted. `make cts`, `route`, `gds`, `views` and `signoff` are not written yet and stop with a message.
 
 ## Layout of the repository
 
