@@ -118,3 +118,12 @@ OpenROAD's design area (cells and macros over the core).
      - not run
      - not run
      - not run
+   * - 007
+     - lfa_lane
+     - clock tree
+     - -0.1
+     - -0.0001
+     - +6.0
+     - not run
+     - not run
+     - not run

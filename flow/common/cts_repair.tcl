@@ -108,7 +108,7 @@ if { [info exists ::sram_clock_pins] && [llength $::sram_clock_pins] } {
           continue
         }
         lassign [$driver getAvgXY] -> driver_x driver_y
-        if { abs($driver_x - $x) + abs($driver_y - $y) > [ord::microns_to_dbu 120.0] } {
+        if { abs($driver_x - $x) + abs($driver_y - $y) > [ord::microns_to_dbu 150.0] } {
           continue
         }
         set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
@@ -116,7 +116,7 @@ if { [info exists ::sram_clock_pins] && [llength $::sram_clock_pins] } {
       }
     }
     if { ![llength $near] } {
-      utl::error FLW 412 "No clock tree net lies within 120 um of the SRAMs at x [ord::dbu_to_microns $x] um."
+      utl::error FLW 412 "No clock tree net lies within 150 um of the SRAMs at x [ord::dbu_to_microns $x] um."
     }
     lappend taps [list $x $near]
   }
@@ -148,7 +148,7 @@ if { [info exists ::sram_clock_pins] && [llength $::sram_clock_pins] } {
       set ranked [lsort -real -index 0 [lmap candidate $near {
         list [expr {abs([lindex $candidate 0] + $offset - $wanted)}] {*}$candidate
       }]]
-      foreach candidate [lrange $ranked 0 5] {
+      foreach candidate [lrange $ranked 0 7] {
         lassign $candidate - tap_arrival net
         if { [lsearch -exact $tried $net] >= 0 } {
           continue
