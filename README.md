@@ -36,7 +36,9 @@ Function figures come from `make ci` at commit dbc3ce3, placement figures from r
 Closed: the specification and interface specification, the reference model, the RTL of all three levels and
 the testbench (all runs pass, mutants caught, coverage 100%), and placement of every level within 5% of the
 period with constraints for both modes, synthesis, scan insertion and floorplans. The power grids are built at
-every level but not yet judged (grid and IR-drop checks need the routed layouts). Open: clock trees, routing, GDS, partition views from routed layouts, the whole sign-off run,
+every level but not yet judged (grid and IR-drop checks need the routed layouts). The lane's clock tree has
+been built once by ORFS's stage with the project's hooks (run 007: setup -0.1 ps, hold +6.0 ps, SRAM clocks
+62 to 70 ps early). Open: clock trees, routing, GDS, partition views from routed layouts, the whole sign-off run,
 flat timing and the per-SRAM read table, and RTL freeze. No whole sign-off run has been made yet, so
 `signoff/pending` does not exist; `make ci` runs the checks that need no layout (lock, design, bench, mutants)
 and signoff's early checks. The logic checks (size, structure, equivalence, crossings, gate-level simulation)
