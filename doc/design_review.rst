@@ -1,8 +1,9 @@
 Plan review
 ===========
 
-The plan was reviewed twice before design work, and once more after the first placement, by reviewers who had only the statement of work and the plan.
-They worked concrete cases through it and reported only faults they could show. The table keeps each failing
+The plan was reviewed twice before design work, and once more after the first placement, by reviewers who
+had only the statement of work and the plan. They worked concrete cases through it and reported only faults
+they could show. The table keeps each failing
 case, the fix that went into the plan, and the testbench run (``+test=NAME`` of ``tb/oxpecker_lfa_tb.sv``) or
 flow run that covers it. Runs and their results are listed in ``runs/``.
 
