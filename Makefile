@@ -15,10 +15,10 @@ orfs = $(MAKE) -j1 -C $(FLOW_HOME) --no-print-directory \
 	WORK_HOME=$(BUILD_DIR)/$(1)
 results = $(BUILD_DIR)/$(1)/results/asap7/$(1)/base
 
-.PHONY: all place abstracts check-floorplan clean cts route gds views partition-views signoff \
+.PHONY: all place abstracts check-floorplan clean cts route gds views partition-views images signoff \
 	$(addsuffix -synth,$(LEVELS)) $(addsuffix -floorplan,$(LEVELS)) $(addsuffix -place,$(LEVELS)) \
 	$(addsuffix -check,$(LEVELS)) $(addsuffix -abstract,$(PARTITIONS)) $(addprefix clean-,$(LEVELS)) \
-	$(foreach stage,cts grt route gds views,$(addsuffix -$(stage),$(LEVELS)))
+	$(foreach stage,cts grt route gds views image,$(addsuffix -$(stage),$(LEVELS)))
 
 all: place
 
@@ -85,6 +85,13 @@ $(addsuffix -views,$(LEVELS)): %-views: %-gds
 	  $(call orfs,$*) CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
 	    RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
 	done
+
+# layout pictures for the documents, from the routed databases
+$(addsuffix -image,$(LEVELS)): %-image:
+	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(call results,$*)/6_final.odb PICTURE_PNG=$(CURDIR)/doc/images/$*.png \
+	  openroad -no_init -no_splash -threads 4 -exit $(CURDIR)/flow/common/layout_picture.tcl
+
+images: $(addsuffix -image,$(LEVELS))
 
 # all three levels
 # The partitions run side by side on four threads each, to GDS and views, and the top

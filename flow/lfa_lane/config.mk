@@ -43,6 +43,9 @@ export MACRO_PLACEMENT_TCL = $(LANE_FLOW_DIR)/macros.tcl
 export PDN_TCL = $(LANE_FLOW_DIR)/pdn.tcl
 
 # placement
+# A repair buffer on a net across the macro rows can land up to 47 um from the nearest
+# row, so legalization after repair searches that far.
+export LEGALIZE_ARGS = -max_displacement {40 60}
 export PRE_IO_PLACEMENT_TCL = $(LANE_FLOW_DIR)/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
@@ -64,3 +67,14 @@ include $(LFA_ROOT)/flow/common/clock.mk
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
+
+# The spines end global routing with about 130 gcells of overflow, at the foot of each
+# spine and beside the lower macro row. That is left to the detailed router, which has
+# the track-level view of the spine.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+
+# Repair after global routing runs in the flow's own hook, which legalizes with the
+# level's window.
+export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(LFA_ROOT)/flow/common/grt_prepare.tcl
+export POST_GLOBAL_ROUTE_TCL = $(LFA_ROOT)/flow/common/grt_repair.tcl

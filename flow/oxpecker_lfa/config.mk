@@ -71,5 +71,11 @@ export HOLD_SLACK_MARGIN = 5
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# Repair after global routing runs in the flow's own hook, which legalizes with the
+# level's window.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(LFA_ROOT)/flow/common/grt_repair.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+
 # reports
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl

@@ -18,6 +18,14 @@ foreach box [env_var_or_empty SYNTH_BLACKBOXES] {
 # coarse and fine
 set synth_args [concat [env_var_or_empty SYNTH_ARGS] -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 synth -flatten -top $::env(DESIGN_NAME) -run :fine {*}$synth_args
+
+# lane spine read mux
+# Each spine ORs its four macros in RTL order, and the first two stand in the upper row.
+# The chain's inner nets are kept, so that the upper pair is merged at its own pins and
+# only one wire a bit runs down the spine. Left free, ABC paired macros across the rows
+# and the spines overflowed in global routing.
+setattr -set keep 1 w:u_bank.g_spine*.merged %ci*:+\$or\[A,Y\] t:\$or %i %co1:+\$or\[Y\] w:* %i \
+  w:u_bank.g_spine*.merged %d
 synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
 chformal -remove
 delete t:\$print
