@@ -68,10 +68,12 @@ include $(LFA_ROOT)/flow/common/clock.mk
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 
-# The spines end global routing with about 130 gcells of overflow, at the foot of each
-# spine and beside the lower macro row. That is left to the detailed router, which has
-# the track-level view of the spine.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# The foot of each spine, where the lower macro pair meets the logic band, carries the
+# write bus up and the merged read data down. With the stock 0.25 on every layer that
+# stretch kept 132 gcells of vertical overflow after 30 iterations (run 008), so the
+# vertical layers give the global router more of their tracks.
+export GRT_LAYER_ADJUSTMENTS = M2 0.25 M3 0.10 M4 0.25 M5 0.10
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 
 # Repair after global routing runs in the flow's own hook, which legalizes with the
 # level's window.
