@@ -127,3 +127,30 @@ OpenROAD's design area (cells and macros over the core).
      - not run
      - not run
      - not run
+   * - 008a
+     - lfa_lane
+     - global route stopped (GRT-0116)
+     - not run
+     - not run
+     - not run
+     - 132
+     - not run
+     - not run
+   * - 008b
+     - lfa_lane
+     - global route stopped (GRT-0116)
+     - not run
+     - not run
+     - not run
+     - 25
+     - not run
+     - not run
+   * - 008c
+     - lfa_lane
+     - global route stopped (GRT-0116)
+     - not run
+     - not run
+     - not run
+     - 25
+     - not run
+     - not run

@@ -38,7 +38,7 @@ the testbench (all runs pass, mutants caught, coverage 100%), and placement of e
 period with constraints for both modes, synthesis, scan insertion and floorplans. The power grids are built at
 every level but not yet judged (grid and IR-drop checks need the routed layouts). The lane's clock tree has
 been built once by ORFS's stage with the project's hooks (run 007: setup -0.1 ps, hold +6.0 ps, SRAM clocks
-62 to 70 ps early). Open: clock trees, routing, GDS, partition views from routed layouts, the whole sign-off run,
+62 to 70 ps early). Its global route does not finish yet (run 008, commit 21f5807): more vertical tracks for the spines took the overflow from 132 gcells to 25, all at one pin corner of the lower raw macro, and the detailed route waits on that corner. Open: clock trees, routing, GDS, partition views from routed layouts, the whole sign-off run,
 flat timing and the per-SRAM read table, and RTL freeze. No whole sign-off run has been made yet, so
 `signoff/pending` does not exist; `make ci` runs the checks that need no layout (lock, design, bench, mutants)
 and signoff's early checks. The logic checks (size, structure, equivalence, crossings, gate-level simulation)
