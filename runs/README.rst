@@ -154,3 +154,12 @@ OpenROAD's design area (cells and macros over the core).
      - 25
      - not run
      - not run
+   * - 011
+     - all, flat
+     - development flat timing (lane 4_cts, packer 6_final, top 3_place)
+     - -441.2
+     - -114.10
+     - -845.3 (SS), -409.1 (FF)
+     - not run
+     - not run
+     - not run
