@@ -161,8 +161,9 @@ again in the same way.
      - medium
      - The dealing rule counts the bytes the lane keeps (8 a beat but a well-formed last beat, at most 4096 a
        block), for the matchers as for the sequencer, and the model deals that way.
-     - model test ``test_short_beats_count_eight_bytes_in_a_turn``; no bench case yet sends such a block
-       followed by more frames (open)
+     - model test ``test_short_beats_count_eight_bytes_in_a_turn``; ``short_frames``, whose case
+       ``beat_counts`` sends 513 beats of ``raw_bytes`` 4, beats of ``raw_bytes`` 12 and of 0, and then
+       frames on every lane
    * - T2
      - The plan said every funnel input takes one credit at issue and END two, while a credit comes back only
        per word. An incompressible frame then takes 134 credits and returns 129, and the packer stops in the
@@ -183,8 +184,8 @@ again in the same way.
        row can follow a delayed row at once and meet the next read.
      - low
      - The plan states the two-row buffer of each copy, which the RTL has.
-     - random traffic in every run; a directed case of a 32k + 1 to 8 byte block in step with reads is not
-       written (open)
+     - random traffic in every run; ``short_frames``, whose case ``write_meets_read`` writes blocks of
+       32k + 1 to 8 bytes (raw and encoded) on lane 0 while the packer reads the block before them
    * - T5
      - A core reset during a status snapshot could hand the APB side a count that is being cleared.
      - low

@@ -5,7 +5,8 @@ import argparse
 import sys
 from pathlib import Path
 
-from lfa_model import BLOCK_BYTES, NUM_LANES, Block, deal, encode_block, minimum_cycles, run
+from lfa_model import (BLOCK_BYTES, NUM_LANES, ROW_BYTES, Block, deal, encode_block, minimum_cycles, raw_beats, run,
+                       turn_bytes)
 from lfa_seqgen import greedy_sequences, make_data, materialize, new_rng, random_literals
 
 CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -257,6 +258,104 @@ def same_lane():
     return frames, 0, 0
 
 
+def flat_blocks(frames):
+    return [block for frame in frames for block in frame]
+
+
+def sent_bytes(block):
+    """Bytes of a block as a matcher that trusts its own raw_bytes fields would count them."""
+    return sum(beat.count for beat in raw_beats(block, 0))
+
+
+def beat_counts():
+    """Bad blocks whose raw_bytes fields count other bytes than the lane keeps, then good frames on every lane.
+
+    Lane 0 gets 513 beats of raw_bytes 4 (2052 bytes sent, 4096 kept, so its turn ends there), lane 1 beats of
+    raw_bytes 12 that claim 4096 bytes but give 2732 and a block that fills the turn, and lane 2 a block with
+    raw_bytes 0 on every other beat (1200 bytes sent, 2400 kept) and a block that fills the turn. Each block's
+    sequences describe the bytes that its matcher meant to send. A matcher that counted raw_bytes would deal
+    every later block to another lane. The case ends where a turn of lane 3 ends, so the next case can follow
+    it without a reset.
+    """
+    rng = new_rng(1011)
+    short = make_data(rng, 2052)
+    four_bytes = Block(short, greedy_sequences(short),
+                       dict(beat_bytes={index: 4 for index in range(512)}, data_noise=True))
+    claimed = make_data(rng, BLOCK_BYTES)
+    twelve_bytes = Block(claimed[:341 * 8 + 4], greedy_sequences(claimed),
+                         dict(beat_bytes={index: 12 for index in range(341)}))
+    gaps = make_data(rng, 1200)
+    empty_beats = Block(gaps, greedy_sequences(gaps), dict(beat_bytes={2 * index: 0 for index in range(150)}))
+    bad = [four_bytes, twelve_bytes, empty_beats]
+
+    frames = [[four_bytes],
+              [twelve_bytes, compressible_block(rng, 1400), empty_beats],
+              [compressible_block(rng, 1700)],
+              [literal_block(rng.randbytes(BLOCK_BYTES))]]
+    for size in (4500, 13000, 9000, 4500, 4500):
+        frames.append(split_frame(rng, size))
+    frames.append(split_frame(rng, 4 * BLOCK_BYTES))
+    check_errors(frames, bad, 0x7)
+
+    blocks = flat_blocks(frames)
+    kept = [turn_bytes(block) for block in blocks]
+    for block in bad:
+        trusted = [sent_bytes(other) if other is block else size for other, size in zip(blocks, kept)]
+        if deal(trusted) == deal(kept):
+            raise ValueError("a bad block of beat_counts does not move the dealing")
+    return frames, 0, 0
+
+
+# rounds of write_meets_read, half of them with the long block stored raw
+WRITE_ROUNDS = 16
+
+
+def encoded_near_limit(rng):
+    """A 4096-byte block that encodes to 4057 bytes, so that reading it takes 127 rows of the encoded copy."""
+    return designed_block(rng, [(500, 60, 7)], BLOCK_BYTES)
+
+
+def short_last_row(rng, rows, last_bytes, copy):
+    """A text block whose raw copy (copy 0) or encoded copy (copy 1) holds rows full rows and last_bytes more."""
+    target = rows * ROW_BYTES + last_bytes
+    if copy == 0:
+        return compressible_block(rng, target)
+    for _ in range(10000):
+        size = rng.randint(target + 16, 2 * target + 64)
+        block = compressible_block(rng, size)
+        if len(encode_block(block.raw, block.sequences)) == target:
+            return block
+    raise ValueError(f"no text block encodes to {target} bytes")
+
+
+def write_meets_read():
+    """Lane 0 takes a long block and then a block whose last row is short, in every round.
+
+    The packer reads the long block's rows one a cycle as soon as it is ready, which is while lane 0 writes
+    the short block's rows. The long block is stored raw in the even rounds and encoded in the odd ones, and
+    the short block's raw or encoded copy (the one being read) ends with a row of 1 to 8 bytes. Its count of
+    full rows runs over eight consecutive values, so the last row meets the read of each of the four SRAMs of
+    the copy in some round. Lanes 1 to 3 take blocks that encode to about 120 bytes, which keeps the packer
+    free for lane 0.
+    """
+    rng = new_rng(1012)
+    frames = []
+    previous = []
+    for round_number in range(WRITE_ROUNDS):
+        copy = round_number % 2
+        long_block = encoded_near_limit(rng) if copy else literal_block(rng.randbytes(BLOCK_BYTES))
+        others = [designed_block(rng, [(rng.randint(8, 40), 4000, rng.randint(1, 8))], BLOCK_BYTES)
+                  for _ in range(NUM_LANES - 1)]
+        frames.append(previous + [long_block] + others)
+        step = round_number // 2
+        if copy:
+            previous = [short_last_row(rng, 16 + step, 8 - step, copy)]
+        else:
+            previous = [short_last_row(rng, 12 + step, 1 + step, copy)]
+    frames.append(previous)
+    return frames, 0, 0
+
+
 def after_reset():
     rng = new_rng(1008)
     return [split_frame(rng, 3 * BLOCK_BYTES + 12), split_frame(rng, 600)], 0x11, 0x0F1E2D3C
@@ -273,7 +372,24 @@ CASES = {
     "config": config,
     "same_lane": same_lane,
     "after_reset": after_reset,
+    "beat_counts": beat_counts,
+    "write_meets_read": write_meets_read,
 }
+
+# cases that set STATUS bits
+ERROR_CASES = ("violations", "lane_errors", "beat_counts")
+
+# cases that the bench plays right after another one in the same run, without a reset between them
+FOLLOWS = {"beat_counts": "short_frames", "write_meets_read": "beat_counts"}
+
+
+def played_before(name):
+    """Blocks that the bench sends in the same run before the case's own."""
+    blocks = []
+    while name in FOLLOWS:
+        name = FOLLOWS[name]
+        blocks = flat_blocks(CASES[name]()[0]) + blocks
+    return blocks
 
 
 # vector files
@@ -284,8 +400,13 @@ def build(name):
     for lane, streams in enumerate(result.lanes):
         if not streams.raw:
             raise ValueError(f"case {name} leaves lane {lane} without blocks")
-    if name not in ("violations", "lane_errors") and result.status:
+    if name not in ERROR_CASES and result.status:
         raise ValueError(f"case {name} breaks a sequence rule")
+    if name in FOLLOWS:
+        earlier = [turn_bytes(block) for block in played_before(name)]
+        later = [turn_bytes(block) for block in flat_blocks(frames)]
+        if deal(earlier + later)[len(earlier):] != deal(later):
+            raise ValueError(f"case {name} is dealt otherwise after {FOLLOWS[name]}")
     if name == "workload":
         covered = result.raw_bytes / sum(len(streams.sequences) for streams in result.lanes)
         if covered < 6:

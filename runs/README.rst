@@ -154,12 +154,39 @@ OpenROAD's design area (cells and macros over the core).
      - 25
      - not run
      - not run
+   * - 009
+     - lfa_packer
+     - GDS (hold delays at their loads)
+     - +42.5
+     - 0
+     - +1.3
+     - 0
+     - 0
+     - 2,310.5
+   * - 010
+     - oxpecker_lfa
+     - clock tree, trial on provisional views
+     - -36.3
+     - -0.118
+     - +3.1
+     - not run
+     - not run
+     - not run
    * - 011
      - all, flat
      - development flat timing (lane 4_cts, packer 6_final, top 3_place)
      - -441.2
      - -114.10
      - -845.3 (SS), -409.1 (FF)
+     - not run
+     - not run
+     - not run
+   * - 012
+     - all
+     - RTL (bench cases T1 and T4, coverage in CI)
+     - not run
+     - not run
+     - not run
      - not run
      - not run
      - not run

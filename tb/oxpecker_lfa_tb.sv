@@ -1055,6 +1055,44 @@ module oxpecker_lfa_tb;
     apb_expect(ADDR_FRAME_COUNT, meta[12]);
   endtask
 
+  // Plays a case right after the one before it, on the dealing turns where that one left them, and adds its
+  // frames to frames_so_far. The STATUS bits that it sets are cleared after the check.
+  task automatic follow_run(input string name, inout int frames_so_far);
+    load_expected(name);
+    load_matchers(name);
+    sink_restart(0);
+    traffic_start_cycle = cycle;
+    traffic_on = 1;
+    @(negedge clk);
+    start_matchers();
+    wait_traffic_done();
+    frames_so_far += int'(meta[12]);
+    check_end(meta[11][3:0], frames_so_far, frames_so_far);
+    apb_write(ADDR_STATUS, 32'hF);
+  endtask
+
+  // The short_frames run goes on with beat_counts, whose blocks carry raw_bytes fields that count other bytes
+  // than the lane keeps, and then with write_meets_read, where the packer reads a long block of lane 0 while
+  // the lane writes the rows of the next one. Every port of write_meets_read runs at full rate but for a few
+  // gaps on lane 0's raw stream. These let its hash catch up now and then, so that a short last row can
+  // follow a row that waits for a read.
+  task automatic short_frames_run();
+    int frames_so_far;
+
+    plain_run("short_frames", 0, 1);
+    frames_so_far = int'(meta[12]);
+
+    ready_style = READY_RANDOM;
+    ready_low_percent = 20;
+    set_stalls(10, 10, 2, 2, 20, 80);
+    follow_run("beat_counts", frames_so_far);
+
+    ready_style = READY_HIGH;
+    set_stalls(0, 0, 0, 0, 0, 0);
+    u_matcher0.set_stalls(seed, 0, 5, 0, 0, 0, 0, 0);
+    follow_run("write_meets_read", frames_so_far);
+  endtask
+
   // test selection
   initial begin
     if (!$value$plusargs("test=%s", test)) test = "";
@@ -1086,7 +1124,7 @@ module oxpecker_lfa_tb;
         u_matcher3.set_stalls(seed, 3, 5, 15, 0, 3, 20, 80);
         plain_run("violations", 0, 0);
       end
-      "short_frames": plain_run("short_frames", 0, 1);
+      "short_frames": short_frames_run();
       "config": plain_run("config", 1, 0);
       "same_lane": plain_run("same_lane", 0, 0);
       "stalls": begin
