@@ -49,7 +49,7 @@ export POST_DETAIL_PLACE_TCL = $(LFA_ROOT)/flow/common/place_repair.tcl
 # block a few picoseconds worse than the block alone.
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(LFA_ROOT)/flow/common/cts_prepare.tcl
-export POST_CTS_TCL = $(LFA_ROOT)/flow/common/cts_repair.tcl
+export POST_CTS_TCL = $(LFA_ROOT)/flow/common/cts_repair_hold.tcl
 export LFA_SDC = $(LFA_ROOT)/flow/sdc/lfa_packer_func.sdc
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 6
@@ -60,7 +60,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
 # Repair after global routing runs in the flow's own hook, which legalizes with the
-# level's window.
+# level's window. Both repair hooks of the packer then move and size its hold delays.
 export SKIP_INCREMENTAL_REPAIR = 1
-export POST_GLOBAL_ROUTE_TCL = $(LFA_ROOT)/flow/common/grt_repair.tcl
+export POST_GLOBAL_ROUTE_TCL = $(LFA_ROOT)/flow/common/grt_repair_hold.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
