@@ -15,7 +15,8 @@ orfs = $(MAKE) -j1 -C $(FLOW_HOME) --no-print-directory \
 	WORK_HOME=$(BUILD_DIR)/$(1)
 results = $(BUILD_DIR)/$(1)/results/asap7/$(1)/base
 
-.PHONY: all place abstracts check-floorplan clean cts route gds views partition-views images signoff \
+.PHONY: all place abstracts check-floorplan clean cts route gds views partition-views top-inputs images signoff \
+	clock-skew $(addprefix signoff-,$(LEVELS)) \
 	$(addsuffix -synth,$(LEVELS)) $(addsuffix -floorplan,$(LEVELS)) $(addsuffix -place,$(LEVELS)) \
 	$(addsuffix -check,$(LEVELS)) $(addsuffix -abstract,$(PARTITIONS)) $(addprefix clean-,$(LEVELS)) \
 	$(foreach stage,cts grt route gds views image,$(addsuffix -$(stage),$(LEVELS)))
@@ -79,12 +80,15 @@ $(addsuffix -gds,$(LEVELS)): %-gds:
 	$(call orfs,$*) finish
 
 # hand-off views of a routed level
-# Each corner's timing view comes from a session of its own.
+# Each corner's timing view comes from a session of its own. The views are written again
+# only after a new final database, so that a level built on them stays up to date.
 $(addsuffix -views,$(LEVELS)): %-views: %-gds
-	for corner in slow typical fast; do \
-	  $(call orfs,$*) CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
-	    RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
-	done
+	if [ ! $(call results,$*)/$*_fast.lib -nt $(call results,$*)/6_final.odb ]; then \
+	  for corner in slow typical fast; do \
+	    $(call orfs,$*) CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
+	      RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
+	  done; \
+	fi
 
 # layout pictures for the documents, from the routed databases
 $(addsuffix -image,$(LEVELS)): %-image:
@@ -95,19 +99,56 @@ images: $(addsuffix -image,$(LEVELS))
 
 # all three levels
 # The partitions run side by side on four threads each, to GDS and views, and the top
-# then builds its tree against their routed views on eight.
+# then builds its tree against their routed views. The top starts again from synthesis
+# whenever a partition view is newer than its netlist, because its floorplan, clock tree
+# and timing all rest on those views.
+partition_views = $(foreach level,$(PARTITIONS),$(addprefix $(call results,$(level))/$(level),.lef _slow.lib _typical.lib _fast.lib))
+
 partition-views:
 	$(MAKE) -j2 NUM_CORES=4 $(addsuffix -views,$(PARTITIONS))
 
-cts route gds: partition-views
+top-inputs: partition-views
+	for view in $(partition_views); do \
+	  if [ ! -f $$view ]; then echo "$$view is missing" >&2; exit 1; fi; \
+	  if [ -d $(BUILD_DIR)/$(TOP) ] && [ $$view -nt $(call results,$(TOP))/1_2_yosys.v ]; then \
+	    echo "$$view is newer than the top's netlist, so the top is built again"; \
+	    rm -rf $(BUILD_DIR)/$(TOP); break; \
+	  fi; \
+	done
+
+cts route gds: top-inputs
 	$(MAKE) $(TOP)-$@
 
-views: partition-views
+views: top-inputs
 	$(MAKE) $(TOP)-views
 
-signoff:
-	@echo "make signoff: not written yet" >&2
-	@exit 1
+# sign-off of every level
+# Each level is judged in a folder of its own, the partitions side by side and the top
+# after them, because the top's check of its levels reads their runs. The project's own
+# checks follow. Every step runs even after a failure, and the target fails if any did.
+# SIGNOFF OPEN exits 0 and passes here.
+SIGNOFF_RUNS := $(BUILD_DIR)/signoff_runs
+SIGNOFF_JOBS ?= 8
+
+$(addprefix signoff-,$(LEVELS)): signoff-%:
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUNS)/$*
+
+signoff: views
+	status=0; \
+	$(MAKE) -k -j2 SIGNOFF_JOBS=4 $(addprefix signoff-,$(PARTITIONS)) || status=1; \
+	$(MAKE) signoff-$(TOP) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) flat-timing || status=1; \
+	exit $$status
+
+# clock insertion delay and skew of each routed level, at SS and FF
+clock-skew:
+	for level in $(LEVELS); do \
+	  for corner in slow fast; do \
+	    $(call orfs,$$level) CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/reports/clock_skew.tcl \
+	      RUN_LOG_NAME_STEM=clock_skew_$$corner run || exit 1; \
+	  done; \
+	done
 
 $(addprefix clean-,$(LEVELS)): clean-%:
 	rm -rf $(BUILD_DIR)/$*
@@ -117,11 +158,20 @@ clean: $(addprefix clean-,$(LEVELS))
 # the project's own checks on the placed databases
 .PHONY: own-checks scan-flush xcheck reports
 
-own-checks: scan-flush xcheck reports check-floorplan
+own-checks: scan-flush xcheck reports check-floorplan clock-skew
+
+# flat timing of the whole chip from every level's final netlist and parasitics, and the
+# bank read table it writes
+.PHONY: flat-timing
+flat-timing:
+	$(PYTHON) flow/flat/flat_timing.py --out $(BUILD_DIR)/flat --table doc/read_table.rst
+
+# The chains are flushed on the final databases, or on another stage with CHECK_STAGE=3_place.
+CHECK_STAGE ?= 6_final
 
 scan-flush:
-	$(PYTHON) flow/scan/scan_flush.py --top $(TOP) --odb $(call results,$(TOP))/3_place.odb \
-		--odb $(call results,lfa_lane)/3_place.odb --odb $(call results,lfa_packer)/3_place.odb \
+	$(PYTHON) flow/scan/scan_flush.py --top $(TOP) --odb $(call results,$(TOP))/$(CHECK_STAGE).odb \
+		--odb $(call results,lfa_lane)/$(CHECK_STAGE).odb --odb $(call results,lfa_packer)/$(CHECK_STAGE).odb \
 		$(foreach base,0 32 64 96,--chains $(call results,lfa_lane)/scan_chains.txt:$(base)) \
 		--chains $(call results,lfa_packer)/scan_chains.txt:128 --chains $(call results,$(TOP))/scan_chains.txt \
 		--model rtl/models/fakeram7_64x256.sv --work $(BUILD_DIR)/scan_flush
@@ -132,7 +182,7 @@ xcheck:
 reports:
 	$(foreach level,$(PARTITIONS),$(PYTHON) flow/reports/utilization.py $(level) \
 		$(call results,$(level))/2_1_floorplan.odb &&) true
-	$(foreach level,$(LEVELS),$(PYTHON) flow/reports/slvt_share.py $(level) $(call results,$(level))/3_place.odb &&) true
+	$(foreach level,$(LEVELS),$(PYTHON) flow/reports/slvt_share.py $(level) $(call results,$(level))/$(CHECK_STAGE).odb &&) true
 
 # layout pictures for the documents, shrunk to a small palette image
 .PHONY: pictures
@@ -146,32 +196,67 @@ pictures:
 		convert doc/images/$(level)_place.png -resize '800x800>' -colors 64 PNG8:doc/images/$(level)_place.png &&) true
 
 # continuous integration
-# The README's test command: the model's tests, the bench and its mutants at every level, the four-state
-# reset check, the lane through
-# detailed placement with the floorplan check, and signoff's early checks on the placed partitions and the
-# synthesized top, whose synthesis reads the partitions' placed views.
+# The README's test command: the model's tests, the four-state reset check, lock, design, bench, coverage
+# and mutants at every level, the lane through detailed placement with the floorplan check, and signoff's
+# early checks on the placed partitions and the synthesized top, whose synthesis reads the partitions'
+# placed views. .ci/run calls it with make -k -j8, and each recipe holds its own thread count, so that the
+# whole run stays within 15 threads. The lane is placed on 8 threads and the packer on 2 beside it, while
+# the top's function checks take 4 and the model tests and the four-state check one. The partitions'
+# function checks (4 and 3 threads) and the early checks (one each) start once the lane is placed. Any
+# failure fails the run, and -k lets the parts that do not depend on it finish.
 CI_DIR := $(BUILD_DIR)/ci
 CI_LANE := $(call results,lfa_lane)
+CI_PACKER := $(call results,lfa_packer)
+CI_CHECKS := lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-model ci-function ci-lane ci-early
+# threads of each part
+CI_LANE_THREADS ?= 8
+CI_PACKER_THREADS ?= 2
+CI_TOP_JOBS ?= 4
+CI_LANE_JOBS ?= 4
+CI_PACKER_JOBS ?= 3
 
-ci: ci-model ci-function ci-lane ci-early xcheck
+.PHONY: ci ci-model ci-function ci-lane ci-packer ci-views ci-early $(addprefix ci-function-,$(LEVELS)) \
+	$(addprefix ci-early-,$(LEVELS))
+
+ci: ci-model xcheck ci-function ci-early
 
 ci-model:
 	$(PYTHON) -m pytest -q model
 
-ci-function:
-	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml --only lock,design,bench,mutants -j 8 \
-		--out $(CI_DIR)/function_$(level) &&) true
+# function checks
+ci-function: $(addprefix ci-function-,$(LEVELS))
 
+ci-function-$(TOP):
+	signoff run signoff/$(TOP).toml --only $(CI_CHECKS) -j $(CI_TOP_JOBS) --out $(CI_DIR)/function_$(TOP)
+
+ci-function-lfa_lane: | ci-lane
+	signoff run signoff/lfa_lane.toml --only $(CI_CHECKS) -j $(CI_LANE_JOBS) --out $(CI_DIR)/function_lfa_lane
+
+ci-function-lfa_packer: | ci-lane
+	signoff run signoff/lfa_packer.toml --only $(CI_CHECKS) -j $(CI_PACKER_JOBS) \
+		--out $(CI_DIR)/function_lfa_packer
+
+# placement of the partitions, and the top's synthesis on their placed views
 ci-lane:
-	$(call orfs,lfa_lane) NUM_CORES=8 $(CI_LANE)/3_place.odb
+	$(call orfs,lfa_lane) NUM_CORES=$(CI_LANE_THREADS) $(CI_LANE)/3_place.odb
 	$(PYTHON) flow/check_floorplan.py lfa_lane $(CI_LANE)/3_place.odb
 
-ci-early: ci-lane
-	$(MAKE) NUM_CORES=8 abstracts
-	$(MAKE) NUM_CORES=8 $(TOP)-synth
-	signoff run signoff/lfa_lane.toml --early $(CI_LANE)/3_place.odb --out $(CI_DIR)/early_lfa_lane
-	signoff run signoff/lfa_packer.toml --early $(call results,lfa_packer)/3_place.odb \
-		--out $(CI_DIR)/early_lfa_packer
-	signoff run signoff/$(TOP).toml --early $(call results,$(TOP))/1_2_yosys.v --out $(CI_DIR)/early_$(TOP)
+ci-packer:
+	$(call orfs,lfa_packer) NUM_CORES=$(CI_PACKER_THREADS) $(CI_PACKER)/3_place.odb
+
+ci-views: ci-lane ci-packer
+	$(MAKE) NUM_CORES=1 abstracts
+	$(MAKE) NUM_CORES=1 $(TOP)-synth
+
+# early checks
+ci-early: $(addprefix ci-early-,$(LEVELS))
+
+ci-early-lfa_lane: ci-lane
+	signoff run signoff/lfa_lane.toml --early $(CI_LANE)/3_place.odb -j 1 --out $(CI_DIR)/early_lfa_lane
+
+ci-early-lfa_packer: ci-packer | ci-lane
+	signoff run signoff/lfa_packer.toml --early $(CI_PACKER)/3_place.odb -j 1 --out $(CI_DIR)/early_lfa_packer
+
+ci-early-$(TOP): ci-views
+	signoff run signoff/$(TOP).toml --early $(call results,$(TOP))/1_2_yosys.v -j 1 --out $(CI_DIR)/early_$(TOP)
