@@ -35,6 +35,9 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_RESULTS)/lfa_lane_slow.lib $(PACKER_RESULTS)/lfa_packer_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_RESULTS)/lfa_lane_fast.lib $(PACKER_RESULTS)/lfa_packer_fast.lib
 
+# The typical corner serves only the top's own timing view.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(LANE_RESULTS)/lfa_lane_typical.lib $(PACKER_RESULTS)/lfa_packer_typical.lib
+
 # floorplan
 export CORE_MARGIN = 0.54
 export PORT_STRIP = 15.0
@@ -58,11 +61,12 @@ export LEGALIZE_ARGS = -max_displacement {40 130}
 export DETAIL_PLACEMENT_ARGS = $(LEGALIZE_ARGS)
 
 # clock tree
-# Timing repair waits for the post-tree hook, which reads the constraints again once the
-# tree exists.
+# The tree builder clocks the top's registers only. The post-tree hook then feeds the
+# partition clock pins from a trunk of their own, balanced against the registers, and
+# repairs timing with the constraints read again once the tree exists.
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(LFA_ROOT)/flow/common/cts_prepare.tcl
-export POST_CTS_TCL = $(LFA_ROOT)/flow/common/cts_repair.tcl
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_prepare.tcl
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_balance.tcl
 export LFA_SDC = $(LFA_ROOT)/flow/sdc/oxpecker_lfa_func.sdc
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 5
@@ -72,9 +76,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Repair after global routing runs in the flow's own hook, which legalizes with the
-# level's window.
+# level's window, and moves and sizes the hold delays it adds as the packer does.
 export SKIP_INCREMENTAL_REPAIR = 1
-export POST_GLOBAL_ROUTE_TCL = $(LFA_ROOT)/flow/common/grt_repair.tcl
+export POST_GLOBAL_ROUTE_TCL = $(LFA_ROOT)/flow/common/grt_repair_hold.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 
 # reports
