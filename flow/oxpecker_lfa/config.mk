@@ -21,11 +21,16 @@ export SYNTH_SCRIPT = $(LFA_ROOT)/flow/synth/synth.tcl
 export POST_FLOORPLAN_TCL = $(LFA_ROOT)/flow/scan/scan_replace.tcl
 export POST_GLOBAL_PLACE_TCL = $(LFA_ROOT)/flow/scan/scan_stitch.tcl
 
-# partition abstracts from their placed databases
+# partition views
 LANE_RESULTS ?= $(LFA_ROOT)/build/lfa_lane/results/asap7/lfa_lane/base
 PACKER_RESULTS ?= $(LFA_ROOT)/build/lfa_packer/results/asap7/lfa_packer/base
 export ADDITIONAL_LEFS = $(LANE_RESULTS)/lfa_lane.lef $(PACKER_RESULTS)/lfa_packer.lef
 export ADDITIONAL_LIBS = $(LANE_RESULTS)/lfa_lane_slow.lib $(PACKER_RESULTS)/lfa_packer_slow.lib
+
+# The GDS streams in each partition's own layout.
+LANE_GDS ?= $(LANE_RESULTS)/6_final.gds
+PACKER_GDS ?= $(PACKER_RESULTS)/6_final.gds
+export ADDITIONAL_GDS = $(LANE_GDS) $(PACKER_GDS)
 
 # cells and corners
 # The clock gate wrapper names an LVT cell, so LVT comes first and gives the flops.
