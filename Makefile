@@ -100,7 +100,7 @@ images: $(addsuffix -image,$(LEVELS))
 # all three levels
 # The partitions run side by side on four threads each, to GDS and views, and the top
 # then builds its tree against their routed views. The top starts again from synthesis
-# whenever a partition view is newer than its netlist, because its floorplan, clock tree
+# whenever the content of a partition view has changed, because its floorplan, clock tree
 # and timing all rest on those views.
 partition_views = $(foreach level,$(PARTITIONS),$(addprefix $(call results,$(level))/$(level),.lef _slow.lib _typical.lib _fast.lib))
 
@@ -110,11 +110,13 @@ partition-views:
 top-inputs: partition-views
 	for view in $(partition_views); do \
 	  if [ ! -f $$view ]; then echo "$$view is missing" >&2; exit 1; fi; \
-	  if [ -d $(BUILD_DIR)/$(TOP) ] && [ $$view -nt $(call results,$(TOP))/1_2_yosys.v ]; then \
-	    echo "$$view is newer than the top's netlist, so the top is built again"; \
-	    rm -rf $(BUILD_DIR)/$(TOP); break; \
-	  fi; \
 	done
+	sums="$$(sha1sum $(partition_views))"; \
+	if [ -d $(BUILD_DIR)/$(TOP) ] && [ "$$sums" != "$$(cat $(BUILD_DIR)/$(TOP)/partition_views.sha1 2>/dev/null)" ]; then \
+	  echo "the partition views have changed, so the top is built again"; \
+	  rm -rf $(BUILD_DIR)/$(TOP); \
+	fi; \
+	mkdir -p $(BUILD_DIR)/$(TOP) && echo "$$sums" > $(BUILD_DIR)/$(TOP)/partition_views.sha1
 
 cts route gds: top-inputs
 	$(MAKE) $(TOP)-$@

@@ -80,3 +80,6 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(LFA_ROOT)/flow/common/grt_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(LFA_ROOT)/flow/common/grt_repair.tcl
+
+# final netlist
+export PRE_FINAL_REPORT_TCL = $(LFA_ROOT)/flow/common/final_names.tcl

@@ -1,5 +1,9 @@
-# Resistance of the power layers
+# Final report preparation
+
+# resistance of the power layers
 # The platform gives M8 and M9 none, which stops the power grid analysis (PSM-0021).
 # The values are the kit's extraction rules'.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+source [file join [file dirname [info script]] .. common final_names.tcl]
