@@ -306,7 +306,9 @@ Power
 -----
 
 Each lane has M1/M2 rails and M5 straps over its SRAMs, joined to the SRAMs' M4 supply pins, and its supply pins
-on M5. The packer's grid ends on M6. The top adds M6 straps over the lanes and channels only, because the packer
+on M5. The M5 straps run in VDD/VSS pairs every 4.752 um (99 M5 tracks). The spine (19.009 um) and two SRAMs
+(66.5 um) are close to whole multiples of that pitch, so every SRAM pin edge falls at one phase and each pair
+stands 2.2 um from it, clear of the vias and tracks that the read-data pins need at the foot of the spine. The packer's grid ends on M6. The top adds M6 straps over the lanes and channels only, because the packer
 owns M6 (first review, R10), M7 straps everywhere dropping onto the packer's M6 supply pins, and an M8/M9 mesh
 fed from bumps on a 50 um grid for each rail. The static IR-drop limit of 3% is shared as 1.0% inside each
 partition and 2.0% at the top, because their drops add. Each SRAM is taken at 3 mW.
@@ -331,10 +333,34 @@ Budgets
      - 5 ns outside of 10 ns
    * - scan ports in shift
      - 5 ns outside of 10 ns
-   * - partition edges
+   * - partition edges (first version)
      - 40% of the period in the driving partition (384 ps), 20% in the channel (192 ps), 40% in the
        receiving one (384 ps)
+   * - partition edges (revised from flat timing, run 016)
+     - setup: 35% in the driving partition (336 ps), 10% in the channel (96 ps), 35% in the receiving one
+       (336 ps), and 20% (192 ps) kept for the clock offset across the edge; hold: each side's registers
+       within 15 ps of the top's mean arrival at FF
    * - SLVT
      - at most 25% of cells at each level
    * - IR drop
      - 1.0% in each partition, 2.0% at the top
+
+The partition edge budget was revised once, from the flat timing run on the first routed layouts of every
+level (run 016). The worst setup path on each edge took at most 320 ps inside the driving partition (top to
+lane, the registered reset) and 311 ps inside the receiving one (packer to the top's egress), with the
+channel's buffers counted in those figures, so every edge met setup with 390 ps or more to spare. What the
+run did find short is hold at FF. The partitions' trees shrink more from SS to FF than the top's long
+branches, so at FF the lanes and the packer see the clock up to 39 ps before the top's registers, and the
+edges into the top miss hold by up to 48.7 ps. The revised budget takes 5% of the period from each side's setup share and
+half of the channel's, none of which the run used, and keeps that 20% for the clock offset across the edge.
+Each partition is to be held to its own 336 ps at its ports, and the top's tree must bring every
+partition's registers within 15 ps of its own mean at FF as well as at SS. The partitions' sign-off
+configurations still carry the first version (384 ps inside) and move to the revised one at their next
+sign-off run.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit 011c73f, the last change under ``rtl/``. Line and branch coverage is part of
+``make ci`` and stands at 100% at every level. From here on an RTL change needs a reason from a report, a
+review finding or a failing test, written in its commit message.

@@ -190,3 +190,48 @@ OpenROAD's design area (cells and macros over the core).
      - not run
      - not run
      - not run
+   * - 013a
+     - lfa_lane
+     - global route, scratch run with congestion allowed
+     - not run
+     - not run
+     - not run
+     - 25
+     - not run
+     - not run
+   * - 013b
+     - lfa_lane
+     - global route (M5 straps moved)
+     - -0.3
+     - -0.0003
+     - +5.8
+     - 0
+     - not run
+     - 19,030 at floorplan
+   * - 014
+     - lfa_lane
+     - GDS and views, first sign-off run
+     - -30.6
+     - -0.277
+     - -1.3
+     - 0
+     - 4
+     - 19,584
+   * - 015
+     - oxpecker_lfa
+     - GDS and views, first sign-off run
+     - met (sign-off), -10.1 (flow report)
+     - -0.019 (flow report)
+     - -31.3 (FF)
+     - 0
+     - 0
+     - 158,126
+   * - 016
+     - all, flat
+     - flat timing on the final databases, own checks
+     - -30.6
+     - not given
+     - -48.7 (FF)
+     - not run
+     - not run
+     - not run

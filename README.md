@@ -6,43 +6,63 @@ raw and encoded copies in SRAM, and packs the blocks in frame order into standar
 egress port at 1.042 GHz. It is built in ASAP7 with OpenROAD-flow-scripts: four hardened `lfa_lane`
 partitions with eight `fakeram7_64x256` SRAMs each, one `lfa_packer` partition and the top `oxpecker_lfa`.
 
-![Placed top level](doc/images/oxpecker_lfa_place.png)
+![Routed top level, with the four lanes and the packer as their abstracts](doc/images/oxpecker_lfa.png)
 
-The design is **not signed off**. Every level is placed at full size on its designed floorplan; clock tree,
-routing, GDS and the sign-off run are open (see Status).
+The design is **not signed off**. Every level is routed to GDS and has had a whole sign-off run. The packer
+signs off (SIGNOFF PASS); the lane and the top do not, and each of their misses stands in `signoff/pending`
+with its figure and cause (see Status).
 
 ## Targets and results
 
-Function figures come from `make ci` at commit dbc3ce3, placement figures from run 004 in `runs/` (`make place` on the flow of commit 4adafcc, whose RTL is the same). SRAM paths rest on the SRAM's typical-only Liberty and are estimates.
+Layout figures come from the sign-off runs of runs 009 (packer), 014 (lane) and 015 (top), made with
+`signoff run signoff/NAME.toml` on the databases built by the flow of commit 74770b4 (the packer's by the
+same commands at commit 1a3576a), and flat figures from run 016 (`make flat-timing` on those databases).
+Function figures come from `make ci`. SRAM paths rest on the SRAM's typical-only Liberty and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | raw bytes per cycle, sustained workload | at least 24 | 26.97 | bench `+test=workload`, figure `bench_raw_bytes_per_cycle` |
 | raw bytes per cycle, 4100-byte frames of 6-byte sequences | 24 | 24.22 | bench `+test=short_frames` (printed, not checked: its window is about 600 cycles) |
-| line and branch coverage | 90% (from RTL freeze) | 100% and 100% at every level | `signoff run signoff/NAME.toml --only coverage` at commit 9cb881e |
+| line and branch coverage | 90% (from RTL freeze) | 100% and 100% at every level | `make ci` (coverage check), run 012 |
 | testbench runs | all pass | 12 of 12 at every level | `make ci` |
-| mutants caught (all, control), top / lane / packer | 26 of 30, 14 of 20 | 28, 19 / 27, 18 / 28, 20 | `make ci` |
-| placed setup slack at SS (959.6 ps, OCV and uncertainty in), lane / packer / top | within 5% of the period (-48 ps) | +0.4 / +83.1 / +4.3 ps | `make place`, run 004 in `runs/` |
-| placed hold slack at FF before hold repair, lane / packer / top | repaired at the clock tree | -14.0 / +1.6 / +0.3 ps | run 004 |
-| utilization at floorplan, lane / packer | 53% / 52% | 53.25% / 52.05% | `flow/reports/utilization.py` |
-| SLVT share per level | at most 25% | 0% at every level | `flow/reports/slvt_share.py` |
-| top aspect ratio | at most 1.3:1 | 1.01:1 (440.75 x 436.59 um) | `make place` |
-| synthesized cells, lane / packer / top own | 21,000 / 23,000 / 10,000 (estimates) | 46,605 / 11,732 / 12,655 | ORFS synthesis |
-| scan chains | at most 300 flops | lane 32 chains, packer 14, top 24 | `flow/scan/scan_stitch.tcl` |
-| no control output unknown after reset | required | pass | `tests/xcheck/run.sh` |
+| mutants caught (all, control), top / lane / packer | 26 of 30, 14 of 20 | 28, 19 / 28, 18 / 28, 20 | run 012 |
+| setup slack at SS, lane / packer / top (959.6 ps, OCV and uncertainty in) | at least 0 | -30.6 / +42.5 / met | runs 014, 009, 015 |
+| hold slack at FF, lane / packer / top | at least 0 | -1.3 / +1.3 / -31.3 ps | runs 014, 009, 015 |
+| flat timing, func at SS and FF, shift | clean | fails: setup -30.6 ps, hold -48.7 ps, shift setup on one crossing | run 016 |
+| bank read latency, all 32 macros | 7 cycles, equal | 7 cycles for every macro | run 016, `doc/read_table.rst` |
+| partition clock offset from the top's registers | within 30 ps | -9.5 to +7.5 ps at SS; up to -38.8 ps at FF | `make clock-skew`, run 016 |
+| static IR drop, lane / packer / top | 1.0% / 1.0% / 2.0% | pass / 0.17% / 6.78% | runs 014, 009, 015 |
+| router DRC markers, lane / packer / top | 0 | 4 / 0 / 0 | runs 014, 009, 015 |
+| utilization at floorplan, lane / packer | 53% / 52% | 52.82% / 52.05% | `make reports`, run 016 |
+| SLVT share per level | at most 25% | 0% at every level | `make reports`, run 016 |
+| top aspect ratio | at most 1.3:1 | 1.00:1 (440.75 x 440.91 um) | run 015 |
+| synthesized cells, lane / packer / top own | 21,000 / 23,000 / 10,000 (estimates) | 47,566 / 11,734 / see run 015 | sign-off `size` figures |
+| scan chains, flushed through every chain | at most 300 flops | 166 chains of 151 to 243 flops, pass | `make scan-flush`, run 016 |
+| no control output unknown after reset | required | pass | `make xcheck` |
 
 ## Status
 
 Closed: the specification and interface specification, the reference model, the RTL of all three levels and
-the testbench (all runs pass, mutants caught, coverage 100%), and placement of every level within 5% of the
-period with constraints for both modes, synthesis, scan insertion and floorplans. The power grids are built at
-every level but not yet judged (grid and IR-drop checks need the routed layouts). The lane's clock tree has
-been built once by ORFS's stage with the project's hooks (run 007: setup -0.1 ps, hold +6.0 ps, SRAM clocks
-62 to 70 ps early). Its global route does not finish yet (run 008, commit 21f5807): more vertical tracks for the spines took the overflow from 132 gcells to 25, all at one pin corner of the lower raw macro, and the detailed route waits on that corner. Open: clock trees, routing, GDS, partition views from routed layouts, the whole sign-off run,
-flat timing and the per-SRAM read table, and RTL freeze. No whole sign-off run has been made yet, so
-`signoff/pending` does not exist; `make ci` runs the checks that need no layout (lock, design, bench, mutants)
-and signoff's early checks. The logic checks (size, structure, equivalence, crossings, gate-level simulation)
-pass on the placed databases, as `runs/logic_preview.rst` records, and must run again on the final layouts.
+the testbench (all runs pass, mutants caught, coverage 100%), and RTL freeze, declared in the plan as of
+commit 011c73f (the last RTL change). Every level is placed, clocked, routed and streamed to GDS, with its
+LEF and one Liberty view per corner, each written in a session of its own. The packer passes the whole
+sign-off run. The scan flush, utilization, SLVT and four-state checks pass on the final layouts.
+
+Open, each listed in `signoff/pending`:
+
+- Lane (run 014): setup -30.6 ps at SS from the registered reset into the spine registers, hold -1.3 ps on
+  one scan link, three slew pins and one capacitance pin, four M4 spacing markers where each upper SRAM's
+  lowest pin sits 48 nm above the lower SRAM it abuts, the RTL comparison (registers that synthesis merged
+  have no partner), and the record of its figures. A post-route repair stage and a small gap between the
+  SRAM rows are the next work.
+- Top (run 015): hold at FF (-31.3 ps), slew on long-wire buffers, port register skew (48.8 ps against
+  48.0), clock slew behind the egress clock gates, and static IR drop of 6.78% against 2.0%.
+- Own checks (run 016): the partitions see the clock up to 38.8 ps before the top's registers at FF, and
+  flat timing fails (the lane's setup, hold at FF across the partition edges, and a shift-mode crossing that
+  the flat session reads differently from sign-off).
+
+The partition budgets were revised once from run 016, and both versions are in the plan. The partitions'
+sign-off configurations still hold the first version.
 
 ## Using it
 
@@ -52,15 +72,18 @@ project's sign-off. Python packages are in `model/requirements.txt`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (`.ci/run` installs the Python packages and calls it): model tests, lock, design, bench and mutants at every level, the lane through detailed placement with the floorplan and scan check, signoff's early checks on the placed partitions and the synthesized top, and the four-state reset check; about 30 minutes on 15 cores |
+| `make ci` | the test command (`.ci/run` installs the Python packages and calls it): model tests, lock, design, bench, coverage and mutants at every level, the lane through detailed placement with the floorplan and scan check, signoff's early checks on the placed partitions and the synthesized top, and the four-state reset check, side by side under `make -k -j8`; about 17 to 24 minutes on 15 cores |
 | `make place` | all three levels through detailed placement, with the partitions' placed views for the top |
-| `make check-floorplan` | floorplan and scan targets on the placed databases |
-| `make own-checks` | the whole-top scan flush, the four-state reset check, utilization and SLVT share, and the floorplan check |
-| `make pictures` | the layout pictures in `doc/images/` |
+| `make views` | both partitions to GDS and views, then the top on those views to GDS and views (about 2.5 hours) |
+| `make signoff` | `make views`, then `signoff run` on every level, the project's own checks and flat timing |
+| `make LEVEL-route`, `LEVEL-gds`, `LEVEL-views` | one level up to that stage |
+| `make own-checks` | scan flush, four-state reset check, utilization and SLVT share, floorplan check and clock skew |
+| `make flat-timing` | flat timing across all levels and the bank read table in `doc/read_table.rst` |
+| `make images` | the layout pictures in `doc/images/` |
 | `python3 model/gen_cases.py` | regenerates the test vectors in `tests/cases/` |
-| `tests/xcheck/run.sh` | four-state reset check in Icarus |
 
-`build/` holds every result and can be deleted. `make cts`, `route`, `gds`, `views` and `signoff` are not written yet and stop with a message.
+The `signoff` command is the project's sign-off and is needed for `make ci` and `make signoff`. `build/`
+holds every result and can be deleted.
 
 ## Layout of the repository
 
