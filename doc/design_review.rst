@@ -89,7 +89,8 @@ First review
      - A spine cannot carry 1,024 read wires to its foot.
      - low
      - The 4:1 AND-OR is placed along the spine at the SRAM pin rows.
-     - lane global route overflow and congestion map
+     - lane global route: 132 gcells of overflow at the spine feet with the stock layer adjustment (run 008),
+       none once the vertical layers were derated less and the M5 straps left the SRAM pin edges (run 013)
 
 One point was raised and not taken. The egress output registers sit far from the clock pin, and the tree
 latency looked as if it would eat the 305 ps inside budget. Port budgets count from the mean clock arrival at

@@ -31,7 +31,7 @@ Function figures come from `make ci`. SRAM paths rest on the SRAM's typical-only
 | flat timing, func at SS and FF, shift | clean | fails: setup -30.6 ps, hold -48.7 ps, shift setup on one crossing | run 016 |
 | bank read latency, all 32 macros | 7 cycles, equal | 7 cycles for every macro | run 016, `doc/read_table.rst` |
 | partition clock offset from the top's registers | within 30 ps | -9.5 to +7.5 ps at SS; up to -38.8 ps at FF | `make clock-skew`, run 016 |
-| static IR drop, lane / packer / top | 1.0% / 1.0% / 2.0% | pass / 0.17% / 6.78% | runs 014, 009, 015 |
+| static IR drop, lane / packer / top | 1.0% / 1.0% / 2.0% | 0.29% / 0.17% / 6.78% | runs 014, 009, 015 |
 | router DRC markers, lane / packer / top | 0 | 4 / 0 / 0 | runs 014, 009, 015 |
 | utilization at floorplan, lane / packer | 53% / 52% | 52.82% / 52.05% | `make reports`, run 016 |
 | SLVT share per level | at most 25% | 0% at every level | `make reports`, run 016 |
