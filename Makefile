@@ -76,8 +76,16 @@ $(addsuffix -grt,$(LEVELS)): %-grt:
 $(addsuffix -route,$(LEVELS)): %-route:
 	$(call orfs,$*) route
 
+# ORFS merges the GDS again on every call, and each merge stamps a new date into it,
+# which would leave a partition's GDS unlike the one its sign-off run judged. The merge
+# runs only when the final database is newer than the GDS.
+logs = $(BUILD_DIR)/$(1)/logs/asap7/$(1)/base
+
 $(addsuffix -gds,$(LEVELS)): %-gds:
-	$(call orfs,$*) finish
+	$(call orfs,$*) $(call logs,$*)/6_report.log
+	if [ ! $(call results,$*)/6_final.gds -nt $(call results,$*)/6_final.odb ]; then \
+	  $(call orfs,$*) finish; \
+	fi
 
 # hand-off views of a routed level
 # Each corner's timing view comes from a session of its own. The views are written again

@@ -42,7 +42,7 @@ Sign-off
      - Figure and cause
    * - slack
      - fail
-     - setup met in every mode and corner; hold -31.3 ps at FF (349 endpoints), -19.9 ps at TT, -13.1 ps at SS,
+     - setup met in every mode and corner (+1.6 ps at SS); hold -31.3 ps at FF (349 endpoints), -19.9 ps at TT, -13.1 ps at SS,
        mostly scan links and the packer-to-egress edge, where the FF clock offset above lands
    * - electrical
      - fail
@@ -60,4 +60,23 @@ Sign-off
      - pass
      - rtl, equiv, crossings, gatesim, routing, macros, grid, power, corners, sdc and the function checks
 
-DRC, LVS, the check of the levels and the record are given below as they ended.
+   * - drc, lvs
+     - pass
+     - the deck ran on 405 of the die's 2,025 windows in 44 minutes; LVS traced the top with the partitions
+       as their LEF views
+   * - levels
+     - fail
+     - the lane's own run fails (run 014); the packer's GDS had been merged again after its run, with a new
+       date stamp in it, so no run had judged that GDS
+   * - record
+     - fail
+     - no figures of the top recorded yet
+
+The run ended::
+
+   SIGNOFF FAIL oxpecker_lfa (not signed off): 24 passed; failed: ir, slack, clocks, electrical, levels, record
+
+ORFS merges the GDS again whenever its ``finish`` target runs, and every merge writes a new date into the
+file. ``make LEVEL-gds`` now calls ``finish`` only when the final database is newer than the GDS, and the
+packer's sign-off was run again on its present GDS (run 009). The whole run took 46 min on 8 threads, most
+of it in DRC. Power on the workload was 261.6 mW, with each lane at its own run's 63.9 mW.

@@ -220,7 +220,7 @@ OpenROAD's design area (cells and macros over the core).
    * - 015
      - oxpecker_lfa
      - GDS and views, first sign-off run
-     - met (sign-off), -10.1 (flow report)
+     - +1.6 (sign-off), -10.1 (flow report)
      - -0.019 (flow report)
      - -31.3 (FF)
      - 0

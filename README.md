@@ -26,7 +26,7 @@ Function figures come from `make ci`. SRAM paths rest on the SRAM's typical-only
 | line and branch coverage | 90% (from RTL freeze) | 100% and 100% at every level | `make ci` (coverage check), run 012 |
 | testbench runs | all pass | 12 of 12 at every level | `make ci` |
 | mutants caught (all, control), top / lane / packer | 26 of 30, 14 of 20 | 28, 19 / 28, 18 / 28, 20 | run 012 |
-| setup slack at SS, lane / packer / top (959.6 ps, OCV and uncertainty in) | at least 0 | -30.6 / +42.5 / met | runs 014, 009, 015 |
+| setup slack at SS, lane / packer / top (959.6 ps, OCV and uncertainty in) | at least 0 | -30.6 / +42.5 / +1.6 ps | runs 014, 009, 015 |
 | hold slack at FF, lane / packer / top | at least 0 | -1.3 / +1.3 / -31.3 ps | runs 014, 009, 015 |
 | flat timing, func at SS and FF, shift | clean | fails: setup -30.6 ps, hold -48.7 ps, shift setup on one crossing | run 016 |
 | bank read latency, all 32 macros | 7 cycles, equal | 7 cycles for every macro | run 016, `doc/read_table.rst` |
@@ -36,7 +36,7 @@ Function figures come from `make ci`. SRAM paths rest on the SRAM's typical-only
 | utilization at floorplan, lane / packer | 53% / 52% | 52.82% / 52.05% | `make reports`, run 016 |
 | SLVT share per level | at most 25% | 0% at every level | `make reports`, run 016 |
 | top aspect ratio | at most 1.3:1 | 1.00:1 (440.75 x 440.91 um) | run 015 |
-| synthesized cells, lane / packer / top own | 21,000 / 23,000 / 10,000 (estimates) | 47,566 / 11,734 / see run 015 | sign-off `size` figures |
+| synthesized cells, lane / packer / top own | 21,000 / 23,000 / 10,000 (estimates) | 47,566 / 11,734 / 14,258 | sign-off `size` figures |
 | scan chains, flushed through every chain | at most 300 flops | 166 chains of 151 to 243 flops, pass | `make scan-flush`, run 016 |
 | no control output unknown after reset | required | pass | `make xcheck` |
 
