@@ -135,6 +135,10 @@ the row removed, ``signoff run signoff/lfa_packer.toml -j 3 --out build/signoff_
 
 The figures it recorded: setup slack +42.5 ps, hold slack +1.3 ps, 14,260 timed endpoints, 6.14 mW.
 
+Building the top later merged the packer's GDS again, with a new date stamp in it, so the top's sign-off found
+no run that had judged it (run 015). ``signoff run signoff/lfa_packer.toml -j 6`` on the present GDS took
+6 min 15 s and ended ``SIGNOFF PASS lfa_packer: 27 passed`` again.
+
 Not checked
 -----------
 
