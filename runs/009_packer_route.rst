@@ -85,7 +85,7 @@ the model (``min_clock_tree_path`` and ``max_clock_tree_path`` of 254 and 301 ps
 Sign-off
 --------
 
-``signoff run signoff/lfa_packer.toml -j 4 --out build/s5_packer/signoff_full`` took 8 min 44 s. Every check
+``signoff run signoff/lfa_packer.toml -j 4 --out build/scratch/packer_signoff_full`` took 8 min 44 s. Every check
 passed or had nothing to judge, except ``record``, because ``runs/signoff.csv`` has no packer row yet::
 
    PASS  slack        30 of 30 items passed, 170 s
@@ -114,7 +114,7 @@ passed or had nothing to judge, except ``record``, because ``runs/signoff.csv`` 
 
 Clock latency was 290.7 ps at SS, register skew 28.2 ps, port skew 12.4 ps and clock slew 27.0 ps. Power
 on the workload was 6.14 mW and static drop 0.17%. The miss on ``record`` stands in ``signoff/pending`` until
-the figures are recorded. With that row, a second run (``--out build/s5_packer/signoff_full2``) gave the same
+the figures are recorded. With that row, a second run (``--out build/scratch/packer_signoff_full2``) gave the same
 figures and ended::
 
    SIGNOFF OPEN lfa_packer (not signed off): 26 passed; open: record; ...

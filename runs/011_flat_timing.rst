@@ -6,7 +6,7 @@ sta, reads each level's parasitics into its instances, and times func and shift 
 corner and two sessions at a time. Only the packer was routed when it was first run, so this run is a
 development run on the databases that existed::
 
-   python3 flow/flat/flat_timing.py --out build/s5_flat/dev --stage lfa_lane=4_cts \
+   python3 flow/flat/flat_timing.py --out build/scratch/flat_dev --stage lfa_lane=4_cts \
      --stage oxpecker_lfa=3_place --table doc/read_table.rst --run "run 011"
 
 .. list-table::

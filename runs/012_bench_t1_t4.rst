@@ -69,7 +69,7 @@ No design fault was found. The RTL passes both cases at every level.
 Results
 -------
 
-``signoff run signoff/NAME.toml --only bench -j 3 --out build/s5_verif/bench_NAME``::
+``signoff run signoff/NAME.toml --only bench -j 3 --out build/scratch/bench_NAME``::
 
    PASS  bench        16 of 16 items passed, 49 s      (oxpecker_lfa)
    PASS  bench        15 of 15 items passed, 49 s      (lfa_lane)
@@ -78,7 +78,7 @@ Results
 
 The twelve runs take 2.07 s of simulation together, against 40 s allowed.
 ``signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants -j 3 --out
-build/s5_verif/function_NAME`` passed at every level:
+build/scratch/function_NAME`` passed at every level:
 
 .. list-table::
    :header-rows: 1
