@@ -78,9 +78,10 @@ die's north edge, far from their registers::
    clknet_leaf_9_gated_clock_24: 12 sinks, driver 235.096 439.425 BUFx12f_ASAP7_75t_L, sinks x 231.2..234.8 y 285.8..287.7
    clknet_leaf_16_gated_clock_7: 12 sinks, driver 235.96 439.695 BUFx12f_ASAP7_75t_L, sinks x 230.0..236.5 y 324.7..353.0
 
-The central column is 82% full at the top's final step, and the legalization after the tree may move a cell
-by up to 130 um vertically, so the buffers were most likely pushed north out of the full egress rows. That
-has not been confirmed by a run, and the same displacement would explain part of the hold misses at FF.
+The legalization steps do not explain it. Their logs give a largest move of 13.0 um in the clock-tree stage
+and 60.3 um after global routing, so the buffers stood near the north edge when the tree was built. Why the
+tree builder put them there (the egress clock gates are fed from the trunk's top stage, near that edge) has
+not been found. The same long leaf wires would explain part of the hold misses at FF.
 
 The run ended::
 
