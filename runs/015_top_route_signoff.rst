@@ -79,9 +79,8 @@ die's north edge, far from their registers::
    clknet_leaf_16_gated_clock_7: 12 sinks, driver 235.96 439.695 BUFx12f_ASAP7_75t_L, sinks x 230.0..236.5 y 324.7..353.0
 
 The legalization steps do not explain it. Their logs give a largest move of 13.0 um in the clock-tree stage
-and 60.3 um after global routing, so the buffers stood near the north edge when the tree was built. Why the
-tree builder put them there (the egress clock gates are fed from the trunk's top stage, near that edge) has
-not been found. The same long leaf wires would explain part of the hold misses at FF.
+and 60.3 um after global routing, so the buffers stood near the north edge when the tree was built. Why they
+were put there has not been found. The same long leaf wires would explain part of the hold misses at FF.
 
 The run ended::
 
