@@ -134,9 +134,11 @@ The top holds the block sequencer, the header unit, the egress path, the APB sla
 reset synchronizers. The sequencer deals by the blocks' raw sizes, exactly as the matchers do, and takes a
 lane's descriptor only when its tag is new (second review, S2 and S4). The header unit computes the header
 checksum of each configuration copy with a small xxHash32 engine, and a frame's header uses the copy held when
-the sequencer issues its HEADER command. The egress path is the packer's output register, one register slice in the central column, and a
-16-entry FIFO with the output register at the north edge. Only the output register's load enable depends on
-``eg_ready``.
+the sequencer issues its HEADER command. The egress path is the packer's output register, one register slice in the central column, a
+16-entry FIFO, and a skid register and the output register at the north edge. The FIFO pops whenever the skid
+register is empty, and a word that the output register can't take waits in the skid register, so ``eg_ready``
+reaches only the load enables of those two registers. Each 16 data bits of both have a clock gate of their
+own beside them (run 021).
 
 Clocks, resets and modes
 ------------------------

@@ -1,7 +1,8 @@
-// Egress path from the packer's output register to the north edge: a slice register, a 16-entry FIFO and the
-// output register that drives eg_*. The packer holds a credit for every word it has in flight, and a credit
-// goes back when a word leaves the FIFO, so the FIFO never overflows and has no full flag. eg_ready reaches
-// only eg_valid and the pop term, which loads the output register and advances the read pointer.
+// Egress path from the packer's output register to the north edge: a slice register, a 16-entry FIFO, a skid
+// register and the output register that drives eg_*. The packer holds a credit for every word it has in flight,
+// and a credit goes back when a word leaves the FIFO, so the FIFO never overflows and has no full flag. The FIFO
+// pops whenever the skid register is empty, and a word that the output register can't take waits there, so
+// eg_ready reaches only the load enables of the output and skid registers.
 module lfa_egress
   import lfa_pkg::*;
 (
@@ -67,7 +68,6 @@ module lfa_egress
     end
   end
 
-  // pop arrives late from eg_ready, so it only selects an increment worked out ahead
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       read_pointer <= 5'd0;
@@ -115,31 +115,94 @@ module lfa_egress
     end
   end
 
-  // output register
-  assign pop = fifo_nonempty && (eg_ready || !eg_valid);
+  // skid and output registers
+  // The output register is free when it is empty or its word is taken. A word popped while it is not free goes
+  // to the skid register, and the FIFO stops popping until the skid register has moved on.
+  logic skid_valid;
+  logic [WORD_BITS-1:0] skid_word;
+  logic output_free;
+  logic output_load;
+  logic skid_load;
 
-  logic output_clk;
-  lfa_clock_gate u_output_gate (
-    .clk(clk),
-    .enable(pop),
-    .test_enable(scan_en),
-    .gated_clk(output_clk)
-  );
+  assign pop = fifo_nonempty && !skid_valid;
+  assign output_free = eg_ready || !eg_valid;
+  assign output_load = output_free && (skid_valid || fifo_nonempty);
+  assign skid_load = !output_free && pop;
 
-  always_ff @(posedge output_clk) begin
-    eg_data <= head[255:0];
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      skid_valid <= 1'b0;
+    end else if (output_free) begin
+      skid_valid <= 1'b0;
+    end else if (pop) begin
+      skid_valid <= 1'b1;
+    end
   end
 
+  logic [WORD_BITS-1:0] output_word;
+  assign output_word = skid_valid ? skid_word : head;
+
+  // One clock gate for each 16 data bits, so that every gate sits by its registers and is clocked almost as
+  // late as they are. A single gate over all 256 was clocked about 150 ps ahead of its registers, and its
+  // enable missed setup from eg_ready.
+  localparam int SLICE_BITS = 16;
+
+  logic [255:0] skid_data;
+
+  for (genvar slice = 0; slice < 256 / SLICE_BITS; slice++) begin : g_slice
+    logic skid_clk;
+    logic output_clk;
+    logic [SLICE_BITS-1:0] skid_bits;
+    logic [SLICE_BITS-1:0] output_bits;
+
+    lfa_clock_gate u_skid_gate (
+      .clk(clk),
+      .enable(skid_load),
+      .test_enable(scan_en),
+      .gated_clk(skid_clk)
+    );
+
+    always_ff @(posedge skid_clk) begin
+      skid_bits <= head[slice*SLICE_BITS +: SLICE_BITS];
+    end
+
+    lfa_clock_gate u_output_gate (
+      .clk(clk),
+      .enable(output_load),
+      .test_enable(scan_en),
+      .gated_clk(output_clk)
+    );
+
+    always_ff @(posedge output_clk) begin
+      output_bits <= output_word[slice*SLICE_BITS +: SLICE_BITS];
+    end
+
+    assign skid_data[slice*SLICE_BITS +: SLICE_BITS] = skid_bits;
+    assign eg_data[slice*SLICE_BITS +: SLICE_BITS] = output_bits;
+  end
+
+  logic [WORD_BITS-1:256] skid_tail;
+  always_ff @(posedge clk) begin
+    if (skid_load) begin
+      skid_tail <= head[WORD_BITS-1:256];
+    end
+  end
+
+  assign skid_word = {skid_tail, skid_data};
+
+  logic output_taken;
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       eg_valid <= 1'b0;
       eg_bytes <= 6'd0;
       eg_last <= 1'b0;
+      output_taken <= 1'b0;
     end else begin
-      eg_valid <= fifo_nonempty || (eg_valid && !eg_ready);
-      if (pop) begin
-        eg_bytes <= head[261:256];
-        eg_last <= head[262];
+      eg_valid <= (eg_valid && !eg_ready) || skid_valid || fifo_nonempty;
+      output_taken <= output_load;
+      if (output_load) begin
+        eg_bytes <= output_word[261:256];
+        eg_last <= output_word[262];
       end
     end
   end
@@ -162,7 +225,7 @@ module lfa_egress
       frame_done <= 1'b0;
     end else begin
       last_shown <= eg_valid && eg_last;
-      frame_done <= last_shown && (out_credit || !eg_valid);
+      frame_done <= last_shown && (output_taken || !eg_valid);
     end
   end
 

@@ -66,8 +66,16 @@ export PRE_CTS_TCL = $(LFA_ROOT)/flow/common/cts_prepare.tcl
 export POST_CTS_TCL = $(LFA_ROOT)/flow/common/cts_repair.tcl
 export LFA_SDC = $(LFA_ROOT)/flow/sdc/lfa_lane_func.sdc
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
-export HOLD_SLACK_MARGIN = 6
+# Sign-off read hold at FF 14 ps below the flow's last estimate on the ingest data
+# registers (run 017), and flat timing reads hold inside a block a few picoseconds worse
+# again, so the margin covers both.
+export HOLD_SLACK_MARGIN = 15
 include $(LFA_ROOT)/flow/common/clock.mk
+
+# The spine's read-data AND-OR came out at 0.383 ns of slew against 0.32 after
+# extraction (run 017), so repair aims below the limit.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
 
 # routing
 export MIN_ROUTING_LAYER = M2

@@ -52,7 +52,14 @@ export PRE_CTS_TCL = $(LFA_ROOT)/flow/common/cts_prepare.tcl
 export POST_CTS_TCL = $(LFA_ROOT)/flow/common/cts_repair_hold.tcl
 export LFA_SDC = $(LFA_ROOT)/flow/sdc/lfa_packer_func.sdc
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
-export HOLD_SLACK_MARGIN = 6
+# Flat timing reads hold inside a block a few picoseconds worse than the block alone
+# (run 018 signed off at +2.1 ps), so the margin is larger than the partitions' first 6 ps.
+export HOLD_SLACK_MARGIN = 12
+
+# The last link of a scan chain to its port reached 0.336 ns of slew against 0.32 after
+# extraction (run 018), so repair aims below the limit.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
 include $(LFA_ROOT)/flow/common/clock.mk
 
 # routing

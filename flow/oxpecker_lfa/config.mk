@@ -56,7 +56,7 @@ export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/pins.tcl
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
-export POST_DETAIL_PLACE_TCL = $(LFA_ROOT)/flow/common/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_ports.tcl
 
 # Slew is repaired to 80% of the limit, because the nets across the packer's height
 # can't be buffered and came out slower after detailed routing than on the estimates.
@@ -83,7 +83,9 @@ export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_balance.tcl
 export LFA_SDC = $(LFA_ROOT)/flow/sdc/oxpecker_lfa_func.sdc
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
-export HOLD_SLACK_MARGIN = 5
+# Sign-off read hold at FF 12 ps below the flow's last figure on the egress FIFO's entry
+# registers (run 019), whose slice and entry clocks come from separate gates.
+export HOLD_SLACK_MARGIN = 12
 
 # routing
 export MIN_ROUTING_LAYER = M2
