@@ -116,7 +116,7 @@ $(addsuffix -gds,$(LEVELS)): %-gds: %-route
 # Each corner's timing view comes from a session of its own. The views are written again
 # only after a new final database, so that a level built on them stays up to date.
 $(addsuffix -views,$(LEVELS)): %-views: %-gds
-	if [ ! $(call results,$*)/$*_fast.lib -nt $(call results,$*)/6_final.odb ]; then \
+	if [ ! $(call results,$*)/$*_fast.latency -nt $(call results,$*)/6_final.odb ]; then \
 	  for corner in slow typical fast; do \
 	    $(call orfs,$*) CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
 	      RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
@@ -135,7 +135,8 @@ images: $(addsuffix -image,$(LEVELS))
 # then builds its tree against their routed views. The top starts again from synthesis
 # whenever the content of a partition view has changed, because its floorplan, clock tree
 # and timing all rest on those views.
-partition_views = $(foreach level,$(PARTITIONS),$(addprefix $(call results,$(level))/$(level),.lef _slow.lib _typical.lib _fast.lib))
+partition_views = $(foreach level,$(PARTITIONS),$(addprefix $(call results,$(level))/$(level),.lef _slow.lib _typical.lib _fast.lib \
+	_slow.latency _fast.latency))
 
 partition-views:
 	$(MAKE) -j2 NUM_CORES=4 $(addsuffix -views,$(PARTITIONS))

@@ -19,3 +19,19 @@ write_timing_model $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
 if { $corner eq "slow" } {
   write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
 }
+
+# Mean register latency from the clock pin, for the top's tree balance and skew report.
+# The midpoint of the view's shortest and longest clock tree path matches it only where
+# the partition's tree is symmetric.
+set total 0.0
+set count 0
+foreach pin [all_registers -clock_pins] {
+  if { [get_property [get_cells -of_objects $pin] ref_name] eq "fakeram7_64x256" } {
+    continue
+  }
+  set total [expr {$total + ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+  incr count
+}
+set stream [open $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.latency w]
+puts $stream [format "%.2f" [expr {$total / $count}]]
+close $stream

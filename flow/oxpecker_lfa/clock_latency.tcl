@@ -1,24 +1,23 @@
 # Clock latencies shared by the tree balance and the partition offsets on the global routes
 
-# Mean latency of a partition's registers from its clock pin at one corner, as the midpoint
-# of the shortest and longest clock tree path in its Liberty view.
+# Mean latency of a partition's registers from its clock pin at one corner, in ps, as its
+# views give it beside the Liberty view of that corner.
 proc ::partition_insertion { master { corner slow } } {
   set lib_file [lsearch -inline -glob $::env([string toupper $corner]_LIB_FILES) */${master}_$corner.lib]
   if { $lib_file eq "" } {
     utl::error FLW 511 "No $corner Liberty view of $master."
   }
-  set stream [open $lib_file]
-  set text [read $stream]
-  close $stream
-  set values {}
-  foreach kind {min max} {
-    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.eE+-]+)"\)} $kind]
-    if { ![regexp $pattern $text -> value] } {
-      utl::error FLW 512 "$lib_file has no ${kind}_clock_tree_path on its clock pin."
-    }
-    lappend values $value
+  set latency_file [file rootname $lib_file].latency
+  if { ![file exists $latency_file] } {
+    utl::error FLW 512 "$master has no register latency at $corner ($latency_file)."
   }
-  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+  set stream [open $latency_file]
+  set value [string trim [read $stream]]
+  close $stream
+  if { ![string is double -strict $value] } {
+    utl::error FLW 517 "$latency_file does not hold a latency."
+  }
+  return $value
 }
 
 # Mean latency of a partition's registers at one corner, in ps.

@@ -3,7 +3,7 @@
 # Runs in the level's ORFS environment (make ... CORNERS=slow RUN_SCRIPT=this run), on
 # $RESULTS_DIR/$SKEW_STAGE.odb with the SPEF of the same name when there is one, else with
 # its global routes or its placement. The top also gets each partition's register arrival,
-# its clock pin's arrival plus the insertion delay in its Liberty view, against the mean
+# its clock pin's arrival plus the mean register latency that its views give, against the mean
 # of the top's own registers.
 
 proc fail { message } {
@@ -120,36 +120,31 @@ foreach inst [$block getInsts] {
     continue
   }
 
-  # The partition's Liberty view gives its tree's shortest and longest register latency,
-  # and the midpoint stands for the mean of its registers.
+  # The partition's views give the mean latency of its registers beside each Liberty view.
   set lib_name [$master getName]_$skew_corner.lib
   set lib_file [lsearch -inline -glob $::env([string toupper $skew_corner]_LIB_FILES) */$lib_name]
   if { $lib_file eq "" || ![file exists $lib_file] } {
     fail "no Liberty view $lib_name for partition [$inst getName]"
   }
-  set stream [open $lib_file]
-  set text [read $stream]
+  set latency_file [file rootname $lib_file].latency
+  if { ![file exists $latency_file] } {
+    fail "no register latency $latency_file for partition [$inst getName]"
+  }
+  set stream [open $latency_file]
+  set value [string trim [read $stream]]
   close $stream
-  if { ![regexp {time_unit\s*:\s*"1ps"} $text] } {
-    fail "$lib_file does not give its times in ps"
+  if { ![string is double -strict $value] } {
+    fail "$latency_file does not hold a latency"
   }
-  set insertion {}
-  foreach kind {min max} {
-    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.eE+-]+)"\)} $kind]
-    if { ![regexp $pattern $text -> value] } {
-      fail "$lib_file has no ${kind}_clock_tree_path on its clock pin"
-    }
-    lappend insertion $value
-  }
-  set inside [expr {([lindex $insertion 0] + [lindex $insertion 1]) / 2.0 * 1e-12}]
+  set inside [expr {$value * 1e-12}]
   set offset [expr {$arrival + $inside - $mean}]
   set verdict ok
   if { abs($offset) * 1e12 > $partition_limit } {
     set verdict "over $partition_limit ps"
     set failed 1
   }
-  line [format "partition %s: clock pin %s ps, insertion %s ps (%s to %s), registers at %s ps, %+.1f ps from the top's mean, %s" \
-    [$inst getName] [ps $arrival] [ps $inside] {*}$insertion [ps [expr {$arrival + $inside}]] [expr {$offset * 1e12}] $verdict]
+  line [format "partition %s: clock pin %s ps, register latency %s ps, registers at %s ps, %+.1f ps from the top's mean, %s" \
+    [$inst getName] [ps $arrival] [ps $inside] [ps [expr {$arrival + $inside}]] [expr {$offset * 1e12}] $verdict]
 }
 close $report
 
