@@ -21,18 +21,18 @@ lfa_packer,bench_egress_bytes_per_cycle,19.68
 lfa_packer,bench_raw_bytes_per_cycle,26.97
 lfa_packer,bench_window_end_ns,3330.7
 lfa_packer,bench_window_start_ns,722.4
-lfa_packer,cell_area_um2,2286.99
+lfa_packer,cell_area_um2,2327.96
 lfa_packer,core_area_um2,3703.55
 lfa_packer,die_area_um2,4363.27
 lfa_packer,excepted_endpoints,0
 lfa_packer,exceptions,2
-lfa_packer,hold_slack_ns,0.002089
+lfa_packer,hold_slack_ns,0.006437
 lfa_packer,period_ns,0.9596
-lfa_packer,power_mw,6.1454
-lfa_packer,setup_slack_ns,0.029628
+lfa_packer,power_mw,6.15574
+lfa_packer,setup_slack_ns,0.040288
 lfa_packer,synth_cells,11734
 lfa_packer,timed_endpoints,14260
-lfa_packer,wire_length_um,115537
+lfa_packer,wire_length_um,116094
 oxpecker_lfa,bench_cycles,3691
 oxpecker_lfa,bench_egress_bytes_per_cycle,19.68
 oxpecker_lfa,bench_raw_bytes_per_cycle,26.97
