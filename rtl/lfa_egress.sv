@@ -142,53 +142,20 @@ module lfa_egress
   logic [WORD_BITS-1:0] output_word;
   assign output_word = skid_valid ? skid_word : head;
 
-  // One clock gate for each 16 data bits, so that every gate sits by its registers and is clocked almost as
-  // late as they are. A single gate over all 256 was clocked about 150 ps ahead of its registers, and its
-  // enable missed setup from eg_ready.
-  localparam int SLICE_BITS = 16;
-
-  logic [255:0] skid_data;
-
-  for (genvar slice = 0; slice < 256 / SLICE_BITS; slice++) begin : g_slice
-    logic skid_clk;
-    logic output_clk;
-    logic [SLICE_BITS-1:0] skid_bits;
-    logic [SLICE_BITS-1:0] output_bits;
-
-    lfa_clock_gate u_skid_gate (
-      .clk(clk),
-      .enable(skid_load),
-      .test_enable(scan_en),
-      .gated_clk(skid_clk)
-    );
-
-    always_ff @(posedge skid_clk) begin
-      skid_bits <= head[slice*SLICE_BITS +: SLICE_BITS];
-    end
-
-    lfa_clock_gate u_output_gate (
-      .clk(clk),
-      .enable(output_load),
-      .test_enable(scan_en),
-      .gated_clk(output_clk)
-    );
-
-    always_ff @(posedge output_clk) begin
-      output_bits <= output_word[slice*SLICE_BITS +: SLICE_BITS];
-    end
-
-    assign skid_data[slice*SLICE_BITS +: SLICE_BITS] = skid_bits;
-    assign eg_data[slice*SLICE_BITS +: SLICE_BITS] = output_bits;
-  end
-
-  logic [WORD_BITS-1:256] skid_tail;
+  // The skid and output registers load through their D inputs, not behind clock gates. eg_ready arrives
+  // 624 ps into the cycle, and a gate's enable must be set up 51 ps before a gate clock that runs up to
+  // 150 ps ahead of the registers behind it.
   always_ff @(posedge clk) begin
     if (skid_load) begin
-      skid_tail <= head[WORD_BITS-1:256];
+      skid_word <= head;
     end
   end
 
-  assign skid_word = {skid_tail, skid_data};
+  always_ff @(posedge clk) begin
+    if (output_load) begin
+      eg_data <= output_word[255:0];
+    end
+  end
 
   logic output_taken;
   always_ff @(posedge clk) begin

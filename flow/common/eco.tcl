@@ -102,6 +102,11 @@ foreach inst [$block getInsts] {
 }
 
 # repairs with the extracted parasitics
+# The last repair aims just inside the limits, so that it changes as few nets as it can.
+set ::env(SLEW_MARGIN) 5
+set ::env(CAP_MARGIN) 5
+set ::env(HOLD_SLACK_MARGIN) 3
+
 # The resizer warns that it has no estimate of its own (EST-0027). It then times the new
 # nets without wire, which is close enough for the short nets of a last repair.
 global_route -start_incremental
@@ -167,16 +172,37 @@ dict for {name signature} $after {
 }
 utl::info FLW 705 "$restored unchanged nets keep their guides"
 
-# Every signal wire is routed again from its guides. Routing only the changed nets and
-# their neighbours left the packer with 183 markers that no later iteration cleared, and
-# stopped twice on a pin without access point (DRT-1231) on an untouched net.
+# Only the changed nets lose their wires, and the router starts from the detailed route.
+# Where it stops on a pin without access point (DRT-1231) on a net that the repair left
+# alone, that net loses its wire too and the router runs again. Routing every signal
+# net again from its guides also works, and costs a whole detailed route (about 30 min
+# for the packer on 4 threads, run 018); ECO_REROUTE=all selects it.
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 if { [env_var_exists_and_non_empty OR_SEED] } {
   lappend route_args -or_seed $::env(OR_SEED)
 }
-::destroy_wires [dict keys $after]
-utl::info FLW 707 "[dict size $after] signal nets routed again from their guides"
-detailed_route {*}$route_args
+set reroute [expr {[env_var_exists_and_non_empty ECO_REROUTE] ? $::env(ECO_REROUTE) : "changed"}]
+if { $reroute eq "all" } {
+  ::destroy_wires [dict keys $after]
+  utl::info FLW 707 "[dict size $after] signal nets routed again from their guides"
+  detailed_route {*}$route_args
+} else {
+  utl::info FLW 708 "[dict size $changed] changed nets routed again"
+  set attempts 0
+  while { [catch { detailed_route {*}$route_args } message] } {
+    if { ![regexp {Pin (\S+) does not have access point} $message -> pin_name] || [incr attempts] > 10 } {
+      utl::error FLW 709 "Detailed routing of the repair stopped: $message"
+    }
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if { $inst eq "NULL" } {
+      utl::error FLW 710 "No instance for pin $pin_name: $message"
+    }
+    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+    utl::info FLW 711 "Net [$net getName] at $pin_name loses its wire after: $message"
+    ::destroy_wires [list [$net getName]]
+  }
+}
 if { [repair_antennas] } {
   detailed_route {*}$route_args
 }
