@@ -136,9 +136,11 @@ lane's descriptor only when its tag is new (second review, S2 and S4). The heade
 checksum of each configuration copy with a small xxHash32 engine, and a frame's header uses the copy held when
 the sequencer issues its HEADER command. The egress path is the packer's output register, one register slice in the central column, a
 16-entry FIFO, and a skid register and the output register at the north edge. The FIFO pops whenever the skid
-register is empty, and a word that the output register can't take waits in the skid register, so ``eg_ready``
-reaches only the load enables of those two registers. Each 16 data bits of both have a clock gate of their
-own beside them (run 021).
+register is empty, and a word that the output register can't take waits in the skid register. ``eg_ready``
+therefore reaches only the north-edge registers (the skid and output registers, their valid flags and the
+flag that tells the frame counter a word was taken), never the FIFO's pointers. The skid and output registers
+load through enable multiplexers on the free-running clock, because a clock gate's enable would have to be set
+up before a gate clock that runs well ahead of its registers (run 021).
 
 Clocks, resets and modes
 ------------------------
@@ -494,6 +496,9 @@ sign-off run.
 RTL freeze
 ----------
 
-The RTL is frozen as of commit 011c73f, the last change under ``rtl/``. Line and branch coverage is part of
-``make ci`` and stands at 100% at every level. From here on an RTL change needs a reason from a report, a
-review finding or a failing test, written in its commit message.
+The RTL was frozen at commit 011c73f. Line and branch coverage is part of ``make ci`` and stands at 100% at
+every level. From then on an RTL change needs a reason from a report, a review finding or a failing test,
+written in its commit message. Two changes have been made since, each with its reason in its commit: the
+lane's read-data registers lost their reset (commit 1842d3f, run 014), and the egress gained its skid
+register (commits d0c966a and a31319e, runs 019 and 021). The cell counts in the table above are those at
+freeze.

@@ -2,7 +2,7 @@
 // register and the output register that drives eg_*. The packer holds a credit for every word it has in flight,
 // and a credit goes back when a word leaves the FIFO, so the FIFO never overflows and has no full flag. The FIFO
 // pops whenever the skid register is empty, and a word that the output register can't take waits there, so
-// eg_ready reaches only the load enables of the output and skid registers.
+// eg_ready reaches only the registers at the north edge and never the FIFO's pointers.
 module lfa_egress
   import lfa_pkg::*;
 (
