@@ -201,3 +201,40 @@ again in the same way.
      - Not changed. The specification's rate is for frames of 4 KB and more, and the plan now states the rate
        of short frames.
      - none (throughput model only)
+
+Review of the egress skid register
+----------------------------------
+
+The egress gained a skid register after freeze, because its ready path missed setup (runs 019 and 021). The
+change was reviewed apart from its design work, from the requirements, the plan, the interface
+specification and both versions of the module. The review simulated the old and new module side by side
+(1,080 runs of 4,000 cycles under nine ``eg_ready`` patterns, five packer issue rates, three credit loops
+and core resets, each checked for loss, duplication, order, stalls, credits and unknowns), ran a bounded
+model check of reduced copies to depth 22 and 26, and found no fault in the logic. Its findings were in the
+documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - The plan said that ``eg_ready`` reaches only the load enables of the skid and output registers. It also
+       reaches their valid flags and the flag that tells the frame counter a word was taken.
+     - low
+     - The plan and the module's comment name every register that ``eg_ready`` reaches, all at the north edge.
+     - top sign-off ``slack`` (every ``eg_ready`` endpoint is timed against its budget)
+   * - U2
+     - The plan described per-slice clock gates on the skid and output registers that the RTL no longer has.
+     - low
+     - The plan says that both load through enable multiplexers on the free-running clock, and why.
+     - top sign-off ``rtl`` and ``equiv``
+   * - U3
+     - The plan named 011c73f as the last RTL change, while two changes followed it.
+     - low
+     - The freeze section lists both changes with their commits and runs.
+     - none (document only)
