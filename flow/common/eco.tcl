@@ -190,7 +190,19 @@ if { $reroute eq "all" } {
   utl::info FLW 708 "[dict size $changed] changed nets routed again"
   set attempts 0
   while { [catch { detailed_route {*}$route_args } message] } {
-    if { ![regexp {Pin (\S+) does not have access point} $message -> pin_name] || [incr attempts] > 10 } {
+    # The error carries only its number, and the pin is named in the log line before it.
+    flush stdout
+    set pin_name ""
+    set logs [lsort -command { apply {{a b} { expr {[file mtime $a] - [file mtime $b]}} } } \
+      [glob -nocomplain $::env(LOG_DIR)/*.log]]
+    if { [llength $logs] } {
+      set stream [open [lindex $logs end]]
+      foreach {- found} [regexp -all -inline {Pin (\S+) does not have access point} [read $stream]] {
+        set pin_name $found
+      }
+      close $stream
+    }
+    if { $pin_name eq "" || [incr attempts] > 10 } {
       utl::error FLW 709 "Detailed routing of the repair stopped: $message"
     }
     set slash [string last / $pin_name]
