@@ -84,3 +84,109 @@ cells, and the router started from the route with those 190 nets open::
    [INFO FLW-0708] 190 changed nets routed again
    [INFO DRT-0199]   Number of violations = 976.
    [INFO DRT-0199]   Number of violations = 660.
+
+The router then stopped in its third iteration, on a net the repair had not touched::
+
+   [ERROR DRT-1231] Pin u_front.u_row_assembly.g_row\[0\].g_byte\[3\].stored\[7\]$_DFF_P_/SI does not have access point
+
+Each iteration took about 15 minutes on the whole lane, so after 50 minutes the stage was no cheaper than a
+new detailed route, and it was stopped. The stage's retry on such a stop did not fire, because the error
+carries only its number; it now reads the pin from the log line before it, which has not been run yet. The
+lane's final database is its detailed route without the repair, and its slew row stays in
+``signoff/pending``. Routing every net again from its guides (``ECO_REROUTE=all``), about an hour on the
+lane, and a fanout bound in the flow's repair before routing are the next two attempts.
+
+Top: egress ready path
+----------------------
+
+Run 019 missed setup from ``eg_ready`` by 19.4 ps into the egress read pointer. A scratch top placed on the
+partitions' placed views showed why: synthesis had folded ``pop`` into the pointer's carry chain (five gates
+after the input buffer), the single gate of the 256 output registers was clocked about 150 ps before them,
+and the input buffer stood 40 um from its pin (42 ps on the port wire alone)::
+
+   eg_ready (in)                        41.7   665.7
+   input113/Y (BUFx2_ASAP7_75t_R)        54.1   719.8
+   ...
+   u_egress.read_pointer[3]$_SDFFE_PN0P_/D      915.2   slack -13.1
+
+Three changes followed, each judged on the top's clock tree of this run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Change
+     - Worst ``eg_ready`` setup at the clock tree
+   * - 021a
+     - skid register, so the FIFO pops only on registered state; one clock gate for each 16 bits of the
+       skid and output registers; port buffers moved onto their pins; one balance aim for every group
+     - -41.1 ps at the skid gates' enables, whose clock came 150 ps before their registers
+   * - 021b
+     - skid and output registers load through enable multiplexers on the free-running clock
+     - -51.7 ps: the load enable fans out to 526 registers (three buffer levels and two mux levels after
+       two gates), and the capture registers see the early clock with 5% OCV on a 520 ps tree
+   * - 021c
+     - the registers that capture ``eg_ready`` aimed 25 ps after the mean again, as in run 019
+     - -8.8 ps (-12.6 ps at global route)
+
+021c went on to detailed routing (26 min, 17.7 GB, no marker) and sign-off.
+
+Top sign-off
+------------
+
+``signoff run signoff/oxpecker_lfa.toml -j 8 --record`` on 021c, with the pending rows of run 019. It ended
+SIGNOFF FAIL, because the setup row no longer matched a miss, hold now missed at SS and TT as well, and the
+levels check found both partition runs older than the egress RTL. The rows were brought up to date, the
+packer's run was repeated, and the top's run was started again with them (its verdict is in the README).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 019
+     - Run 021
+   * - setup at SS (registers and inputs)
+     - -19.4 ps, 4 endpoints behind ``eg_ready``
+     - pass
+   * - output setup at SS
+     - -10.7 ps at ``eg_last``
+     - -3.6 ps at ``eg_data[206]``, 1 of 472
+   * - hold at FF / TT / SS
+     - -7.0 ps (5 endpoints) / pass / pass
+     - -26.3 ps (111 endpoints) / -23.2 ps / -23.1 ps, all from ``eg_ready`` into the skid register
+   * - slew at SS
+     - 0.408 ns on 8 pins
+     - 0.413 ns on 9 pins (the long-wire buffer ``wire5285`` and ``u_sequencer.edge_raw_size``)
+   * - clock and port register skew, IR drop
+     - pass, 0.77%
+     - pass, 0.80% (268.3 mW)
+   * - routing, LVS, DRC (sampled), equiv, rtl, crossings, gatesim, mutants
+     - pass
+     - pass
+
+The hold misses come from the same trade as the setup fix. ``eg_ready`` has 0 ps of hold outside, and its
+capture registers are clocked 25 ps after the mean, so its shortest path into the skid register must be
+longer than about 26 ps more at FF, while its longest path meets setup only with that late clock. With 5% OCV
+on a 520 ps tree there is no window left for both. The next attempt is a path from ``eg_ready`` of one
+late-select multiplexer per register, with both candidates worked out ahead, so that no late clock is needed.
+Synthesis folds such a structure back into an enable (``opt_dff``), so the candidates must reach the
+registers through a wrapper that synthesis keeps.
+
+Flat timing and own checks
+--------------------------
+
+``make flat-timing`` ends ``FLAT TIMING FAIL (12)``::
+
+   func slow setup: WNS -17.3 ps, 1 endpoints
+   func fast hold: WNS -42.1 ps, 736 endpoints
+   edge u_packer / u_lane3: clock arrivals -31.2 ps apart at SS
+
+The worst hold is the same ``eg_ready`` path. The lanes' edge registers now lie 8 to 31 ps before the
+packer's and 8 to 24 ps before the top's at SS (41 to 85 ps in run 020). The views now carry each
+partition's mean register latency (256.5 ps for the lane and 281.9 ps for the packer at SS), which the top's
+balance aims at. Every macro reads in 7 cycles.
+
+``make -k own-checks``: scan flush (166 chains, 317 shifts), four-state reset, utilization (53.20% and
+52.05%), SLVT share (0% at every level) and the floorplan check pass. ``make clock-skew`` passes at SS
+(partitions -16.1 to +2.1 ps from the top's mean) and fails at FF, where u_lane1 and u_lane3 are 17.1 and
+24.0 ps early against 15 ps.

@@ -271,3 +271,48 @@ OpenROAD's design area (cells and macros over the core).
      - not run
      - not run
      - not run
+   * - 021
+     - lfa_lane
+     - GDS and views, sign-off (rebuilt, 20% slew and 15 ps hold margin)
+     - +6.9
+     - 0
+     - +3.9 (FF)
+     - 0
+     - 0
+     - 19,767
+   * - 021
+     - lfa_packer
+     - GDS and views, sign-off PASS (20% slew and 12 ps hold margin)
+     - +40.3
+     - 0
+     - +6.4 (FF)
+     - 0
+     - 0
+     - 2,359
+   * - 021
+     - lfa_lane
+     - post-route repair on a copy, stopped in detailed routing (660 markers, DRT-1231)
+     - +6.9 (before)
+     - 0
+     - +7.7 (before)
+     - not run
+     - 660
+     -
+   * - 021
+     - oxpecker_lfa
+     - GDS, sign-off (egress skid register, port buffers at their pins, partitions' latency from their views)
+     - -3.6 (output), registers met
+     - -0.004
+     - -26.3 (FF)
+     - 0
+     - 0
+     - 156,549
+   * - 021
+     - all, flat
+     - flat timing and own checks on run 021
+     - -17.3
+     - -0.017
+     - -42.1 (FF)
+     - not run
+     - not run
+     - not run

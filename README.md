@@ -8,73 +8,80 @@ partitions with eight `fakeram7_64x256` SRAMs each, one `lfa_packer` partition a
 
 ![Routed top level, with the four lanes and the packer as their abstracts](doc/images/oxpecker_lfa.png)
 
-The design is **not signed off**. Every level is routed to GDS and judged by a whole sign-off run. No level
-reaches SIGNOFF PASS: the lane and the packer end SIGNOFF OPEN with a few picoseconds of hold and slew
-left, and the top ends SIGNOFF FAIL on setup behind `eg_ready` and `eg_last`, hold, slew and its levels
-check (its run also flagged a stale pending row, and the rows for its new misses were added after it). Each miss stands in
+The design is **not signed off**. Every level was built again in run 021, routed to GDS with no router
+marker and judged by a whole sign-off run. The packer gives SIGNOFF PASS. The lane ends SIGNOFF OPEN on the
+slew of one high-fanout net and on its locked aspect goal, which names a figure that the sign-off command does
+not measure. The top ends SIGNOFF OPEN with hold from `eg_ready`, 3.6 ps of output setup, slew on nets across
+the packer and its levels check. Flat timing and the clock skew check at FF fail. Each miss stands in
 `signoff/pending` with its figure and cause (see Status).
 
 ## Targets and results
 
-Layout figures come from the sign-off runs of runs 017 (lane), 018 (packer) and 019 (top), made with
-`signoff run signoff/NAME.toml --record` on the databases built in this pass. The lane and the packer were
-built by the flow of commit 1b01275 and the top by that of commit 3752041 (how each build deviated from a
-plain `make` is in its record). Flat figures come from run 020 (`make flat-timing` on those databases).
-Function figures come from `make ci`. SRAM paths rest on the SRAM's typical-only Liberty and are estimates.
+Figures come from run 021 (`runs/021_rebuild_egress_skid.rst`): the sign-off runs `signoff run
+signoff/NAME.toml --record` on the databases built from commits d0c966a (partitions) to 92e4cbe (top),
+`make flat-timing` and `make own-checks` on the same databases. How each build deviated from one plain `make`
+is in the record. Function figures come from the same sign-off runs. SRAM paths rest on the SRAM's
+typical-only Liberty and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| raw bytes per cycle, sustained workload | at least 24 | 26.97 | bench `+test=workload`, figure `bench_raw_bytes_per_cycle` |
+| raw bytes per cycle, sustained workload | at least 24 | 26.97 | bench `+test=workload`, figure `bench_raw_bytes_per_cycle`, run 021 |
 | raw bytes per cycle, 4100-byte frames of 6-byte sequences | 24 | 24.22 | bench `+test=short_frames` (printed, not checked: its window is about 600 cycles) |
-| line and branch coverage | 90% (from RTL freeze) | 100% and 100% at every level | sign-off `coverage`, runs 017 to 019 |
-| testbench runs | all pass | all pass at every level | sign-off `bench`, runs 017 to 019 |
-| mutants caught (all, control), lane / packer | 26 of 30, 14 of 20 | 93.3%, 90% / 93.3%, 100% | sign-off `mutants`, runs 017, 018 |
-| setup slack at SS, lane / packer / top (959.6 ps, OCV and uncertainty in) | at least 0 | +21.2 / +29.6 / -19.4 ps | runs 017, 018, 019 |
-| hold slack at FF, lane / packer / top | at least 0 | -8.4 / +2.1 / -7.0 ps | runs 017, 018, 019 |
-| slew at SS, lane / packer / top | at most 320 ps | 383 / 336 / 408 ps (9, 3 and 8 pins over) | runs 017, 018, 019 |
-| flat timing, func at SS and FF, shift | clean | fails: setup -55.9 ps, hold -36.2 ps at FF; lanes 41 to 85 ps early against the top and packer | run 020 |
-| bank read latency, all 32 macros | 7 cycles, equal | 7 cycles for every macro | run 020, `doc/read_table.rst` |
-| static IR drop, lane / packer / top | 1.0% / 1.0% / 2.0% | 0.31% / 0.17% / 0.77% | runs 017, 018, 019 |
-| router DRC markers, lane / packer / top | 0 | 0 / 0 / 0 | runs 017, 018, 019 |
-| utilization at floorplan, lane / packer | 53% / 52% | 53.2% / 52.05% | `make reports`, run 020 |
-| SLVT share per level | at most 25% | 0% at every level | `make reports`, run 020 |
-| outline (die area), lane / packer / top | goals 37,900 / 4,410 / 196,300 um2 | 37,116 / 4,363 / 192,426 um2 | runs 017, 018, 019 |
-| top aspect ratio | at most 1.3:1 | 1.01:1 (440.75 x 436.59 um) | run 019 |
-| synthesized cells, lane / packer / top own | 21,000 / 23,000 / 10,000 (estimates) | 46,287 / 11,734 / 14,258 | sign-off `size` figures, runs 017 to 019 |
-| scan chains, flushed through every chain | at most 300 flops | 166 chains of 151 to 243 flops, pass | `make scan-flush`, run 020 |
-| no control output unknown after reset | required | pass | `make xcheck`, run 020 |
+| line and branch coverage | 90% (from RTL freeze) | 100% and 100% at every level | sign-off `coverage`, run 021 |
+| testbench runs | all pass | all pass at every level | sign-off `bench`, run 021 |
+| mutants caught (all, control), lane / packer / top | 26 of 30, 14 of 20 | 93.3%, 90% / 93.3%, 100% / 28 of 30, 18 of 20 | sign-off `mutants`, run 021 |
+| setup slack at SS, lane / packer / top (959.6 ps, OCV and uncertainty in) | at least 0 | +6.9 / +40.3 ps / met (the top's worst setup is at an output, next row) | run 021 |
+| output setup at SS, top | at least 0 | -3.6 ps at `eg_data[206]` | run 021 |
+| hold slack at FF, lane / packer / top | at least 0 | +3.9 / +6.4 / -26.3 ps (top also -23.2 at TT, -23.1 at SS) | run 021 |
+| slew at SS, lane / packer / top | at most 320 ps | 336 / pass / 413 ps (44, 0 and 9 pins over) | run 021 |
+| flat timing, func at SS and FF, shift | clean | fails: hold -42.1 ps at FF from `eg_ready`, setup -17.3 ps at one output, hold -14.3 ps at FF from the packer into the top; partition edges within -31.2 to +4.7 ps at SS | run 021 |
+| clock skew across partition edges (plan: 30 ps at SS, 15 ps at FF) | within | SS -16.1 to +2.1 ps; FF u_lane1 -17.1, u_lane3 -24.0 ps | `make clock-skew`, run 021 |
+| bank read latency, all 32 macros | 7 cycles, equal | 7 cycles for every macro | run 021, `doc/read_table.rst` |
+| static IR drop, lane / packer / top | 1.0% / 1.0% / 2.0% | 0.29% / 0.17% / 0.80% | run 021 |
+| router DRC markers, lane / packer / top | 0 | 0 / 0 / 0 | run 021 |
+| utilization at floorplan, lane / packer | 53% / 52% | 53.2% / 52.05% | `make reports`, run 021 |
+| SLVT share per level | at most 25% | 0% at every level | `make reports`, run 021 |
+| outline (die area), lane / packer / top | goals 37,900 / 4,410 / 196,300 um2 | 37,116 / 4,363 / 192,426 um2 | run 021 |
+| top aspect ratio | at most 1.3:1 | 1.01:1 (440.75 x 436.59 um) | run 021 |
+| synthesized cells, lane / packer / top own | 21,000 / 23,000 / 10,000 (estimates) | 46,287 / 11,734 / 15,764 | sign-off `size` figures, run 021 |
+| scan chains, flushed through every chain | at most 300 flops | 166 chains, pass (317 shifts) | `make scan-flush`, run 021 |
+| no control output unknown after reset | required | pass | `make xcheck`, run 021 |
 
 ## Status
 
 Closed: the specification and interface specification, the reference model, the RTL of all three levels and
-the testbench (all runs pass, coverage 100%), and RTL freeze, declared in the plan as of commit 011c73f. One
-RTL change was made after freeze, with its reason from run 014 (commit 1842d3f: no reset on the lane's read
-data registers), and the bench, coverage, mutants and four-state check were run again on it. Every level is
-placed, clocked, routed with no marker and streamed to GDS, with its LEF and one Liberty view per corner.
-Fixed in this pass: the lane's setup miss, its routing markers and its RTL comparison (run 017); the top's
-clock slew, port register skew and static IR drop, and most of its hold and long-net slew (run 019); and
-the shift-mode reading of flat timing (run 020). The scan flush, four-state, utilization and SLVT checks
-pass on the final layouts.
+the testbench (all runs pass, coverage 100%), and RTL freeze (commit 011c73f). Two RTL changes were made
+after freeze, each with its reason from a run: no reset on the lane's read-data registers (commit 1842d3f,
+run 014), and the egress skid register (commits d0c966a and a31319e, runs 019 and 021), which was reviewed
+again (`doc/design_review.rst`, U1 to U3). The bench, coverage, mutants and four-state check were run again
+on each. Every level is placed, clocked, routed with no marker and streamed to GDS, with its LEF, one Liberty
+view and one register latency per corner. Closed in run 021: the packer (SIGNOFF PASS), the lane's hold,
+the top's setup at SS, its IR drop and its clock and port register skew, and the lanes' offsets across the
+partition edges in flat timing (41 to 85 ps in run 020, 8 to 31 ps now). The scan flush, four-state,
+utilization, SLVT and floorplan checks pass on the final layouts.
 
 Open, each listed in `signoff/pending`:
 
-- Lane (run 017): hold -8.4 ps at FF on 20 ingest endpoints and slew 0.383 ns on 9 pins.
-- Packer (run 018): slew 0.336 ns on 3 pins.
-- Top (run 019): setup -19.4 ps on 4 endpoints behind `eg_ready` and -10.7 ps at `eg_last`, hold -7.0 ps
-  at FF on 5 egress endpoints, slew 0.408 ns on 8 pins (port buffers and sequencer inputs across the
-  packer), and the levels check, which needs both partitions to pass.
-- The post-route repair stage (`make LEVEL-eco`, run 018) is written and was tried on a copy of the packer.
-  Routing only the changed nets did not converge in OpenROAD's detailed router, so it routes every net
-  again, which costs a full detailed route. On the packer it cleared the slew but its hold cells left setup
-  -4.7 ps, so it is off by default (`ECO=1`) and no final database of this pass went through it.
+- Lane: slew 0.336 ns on 44 pins, all on one net of 76 loads driven by a BUFx3 that global routing estimated
+  inside the slew margin. The post-route repair buffered it on a copy of the route, but the router had 660
+  markers left after 50 minutes and stopped on a pin without access point, so it was not applied.
+- Top: hold -26.3 ps at FF (111 endpoints) and -23 ps at SS and TT from `eg_ready` into the skid register,
+  and output setup -3.6 ps at `eg_data[206]`. The input has 624 ps outside for setup and 0 ps for hold, and
+  with 5% OCV on the top's 520 ps tree the registers that capture it have no window left for both. The next
+  step is a shorter path from `eg_ready` (one late-select multiplexer in front of each register) so that
+  its capture registers need no late clock.
+- Top: slew 0.413 ns on 9 pins on nets across the packer's 121 um, where no rows stand.
+- The top's levels check, which needs the lane's own run to pass.
 - The locked goals on the lane's and the top's aspect divide `width_um` by `height_um`, figures that the
   sign-off command does not measure, so both goals end in error. The measured ratios are within them.
-- Flat timing (run 020) fails: the lanes' registers see the clock 41 to 85 ps before the top's and the
-  packer's in the flat session, while the top's sign-off on the lanes' timing views finds them balanced.
-  The cause is not yet found.
-- The chain ports moved from the south edge to both column edges after the design review, and that change
-  has not been reviewed again.
-- `make signoff` was not run as one command from a clean checkout. Its parts were run one by one.
+- Flat timing fails on the same `eg_ready` hold, one output, one edge from the packer into the top, and
+  u_lane3's edge registers 31.2 ps before the packer's (limit 30).
+- `make clock-skew` fails at FF: u_lane1 and u_lane3 see the clock 17.1 and 24.0 ps before the top's
+  mean (limit 15).
+- `make signoff` was not run as one command from a clean checkout. Its parts were run one by one on one
+  checkout, and the partitions were placed before their repair margins changed (see run 021).
+- Four top-level mutants survive (4, 11, 91, 96). Each was shown equivalent at the top's ports by
+  simulating it by hand with probes; no port-level test can reach them.
 - The 1.0 release is not made, because the design does not sign off.
 
 ## Using it
@@ -90,7 +97,7 @@ project's sign-off. Python packages are in `model/requirements.txt`.
 | `make views` | both partitions to GDS and views, then the top on those views to GDS and views (about 2.5 hours) |
 | `make signoff` | `make views`, then `signoff run` on every level, the project's own checks and flat timing |
 | `make LEVEL-route`, `LEVEL-gds`, `LEVEL-views` | one level up to that stage |
-| `make LEVEL-eco`, `LEVEL-eco-again` | the post-route repair on the detailed route, or again from the kept route; `ECO=1` makes `LEVEL-route` and everything after it include it |
+| `make LEVEL-eco`, `LEVEL-eco-again` | the post-route repair on the detailed route, or again from the kept route; `ECO=1` makes `LEVEL-route` and everything after it include it (not used for any final database) |
 | `make handoff` | the hand-off views of every level into `build/handoff/` (see `doc/integration.rst`) |
 | `make own-checks` | scan flush, four-state reset check, utilization and SLVT share, floorplan check and clock skew |
 | `make flat-timing` | flat timing across all levels and the bank read table in `doc/read_table.rst` |
