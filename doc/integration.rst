@@ -12,6 +12,11 @@ names the run that its figures come from. No level signs off yet. The lane's and
 end with open items, and the top's run fails on setup and hold in the egress path and on slew, as the
 sections below say where it matters to the chip.
 
+Run 021 built every level again on the same floorplans, pins and power grids, with the egress skid register
+and the repair margins of that run. Its figures (IR drop 0.80% at the top, the top's hold from ``eg_ready``,
+the clock offsets at FF) are in the README and the run's record, and the tables below still give those of
+runs 017 to 020.
+
 Outline and pins
 ----------------
 
