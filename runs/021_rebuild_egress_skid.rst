@@ -137,7 +137,10 @@ Top sign-off
 ``signoff run signoff/oxpecker_lfa.toml -j 8 --record`` on 021c, with the pending rows of run 019. It ended
 SIGNOFF FAIL, because the setup row no longer matched a miss, hold now missed at SS and TT as well, and the
 levels check found both partition runs older than the egress RTL. The rows were brought up to date, the
-packer's run was repeated, and the top's run was started again with them (its verdict is in the README).
+packer's run was repeated, and the top's run was started again with them. That repeat left slack, electrical,
+levels and goals open as listed, but ended SIGNOFF FAIL because its power and IR checks found no packer
+report: the packer's repeat ran beside it and had emptied its folder. The first run's figures below stand,
+and a clean repeat of the top's run is still to be made.
 
 .. list-table::
    :header-rows: 1

@@ -11,8 +11,11 @@ partitions with eight `fakeram7_64x256` SRAMs each, one `lfa_packer` partition a
 The design is **not signed off**. Every level was built again in run 021, routed to GDS with no router
 marker and judged by a whole sign-off run. The packer gives SIGNOFF PASS. The lane ends SIGNOFF OPEN on the
 slew of one high-fanout net and on its locked aspect goal, which names a figure that the sign-off command does
-not measure. The top ends SIGNOFF OPEN with hold from `eg_ready`, 3.6 ps of output setup, slew on nets across
-the packer and its levels check. Flat timing and the clock skew check at FF fail. Each miss stands in
+not measure. The top's first run ended SIGNOFF FAIL on a stale pending row, with hold from `eg_ready`, 3.6 ps of
+output setup, slew on nets across the packer and its levels check as its real misses. Its repeat, with the
+rows brought up to date, left only those open, but its power and IR checks ended in error because the
+packer's run was being repeated beside it and its report was missing at that moment; the first run passed
+both (0.80%, 268.3 mW). A clean repeat of the top's run is still to be made. Flat timing and the clock skew check at FF fail. Each miss stands in
 `signoff/pending` with its figure and cause (see Status).
 
 ## Targets and results
