@@ -136,11 +136,17 @@ lane's descriptor only when its tag is new (second review, S2 and S4). The heade
 checksum of each configuration copy with a small xxHash32 engine, and a frame's header uses the copy held when
 the sequencer issues its HEADER command. The egress path is the packer's output register, one register slice in the central column, a
 16-entry FIFO, and a skid register and the output register at the north edge. The FIFO pops whenever the skid
-register is empty, and a word that the output register can't take waits in the skid register. ``eg_ready``
-therefore reaches only the north-edge registers (the skid and output registers, their valid flags and the
-flag that tells the frame counter a word was taken), never the FIFO's pointers. The skid and output registers
-load through enable multiplexers on the free-running clock, because a clock gate's enable would have to be set
-up before a gate clock that runs well ahead of its registers (run 021).
+register is empty, and a word that the output register can't take waits in the skid register. The skid
+register's word follows the FIFO head on every cycle in which it holds no word, and the output register's
+256 data bits load on every cycle in which it is free, whether or not a word is waiting, since ``eg_data``
+means nothing while ``eg_valid`` is low. ``eg_ready`` therefore reaches the data bits through one gate, and
+otherwise only the output register's byte count, last flag and valid flag, the skid register's valid flag
+and the flag that tells the frame counter a word was taken. It never reaches the FIFO or the skid word. In
+run 021 the skid word loaded only on a pop that the output register could not take, and that enable put two
+gates and 526 loads behind ``eg_ready``, which met setup only with its capture registers clocked 25 ps late
+and then missed hold by 26 ps at FF. The skid and output registers load through enable multiplexers on the
+free-running clock, because a clock gate's enable would have to be set up before a gate clock that runs well
+ahead of its registers (run 021).
 
 Clocks, resets and modes
 ------------------------
@@ -498,7 +504,8 @@ RTL freeze
 
 The RTL was frozen at commit 011c73f. Line and branch coverage is part of ``make ci`` and stands at 100% at
 every level. From then on an RTL change needs a reason from a report, a review finding or a failing test,
-written in its commit message. Two changes have been made since, each with its reason in its commit: the
-lane's read-data registers lost their reset (commit 1842d3f, run 014), and the egress gained its skid
-register (commits d0c966a and a31319e, runs 019 and 021). The cell counts in the table above are those at
+written in its commit message. Three changes have been made since, each with its reason in its commit: the
+lane's read-data registers lost their reset (commit 1842d3f, run 014), the egress gained its skid
+register (commits d0c966a and a31319e, runs 019 and 021), and the skid word and the output data bits lost
+their ``eg_ready`` enables (run 022). The cell counts in the table above are those at
 freeze.

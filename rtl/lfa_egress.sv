@@ -2,7 +2,7 @@
 // register and the output register that drives eg_*. The packer holds a credit for every word it has in flight,
 // and a credit goes back when a word leaves the FIFO, so the FIFO never overflows and has no full flag. The FIFO
 // pops whenever the skid register is empty, and a word that the output register can't take waits there, so
-// eg_ready reaches only the registers at the north edge and never the FIFO's pointers.
+// eg_ready reaches only the output register and the valid flags, never the FIFO or the skid word.
 module lfa_egress
   import lfa_pkg::*;
 (
@@ -122,12 +122,10 @@ module lfa_egress
   logic [WORD_BITS-1:0] skid_word;
   logic output_free;
   logic output_load;
-  logic skid_load;
 
   assign pop = fifo_nonempty && !skid_valid;
   assign output_free = eg_ready || !eg_valid;
   assign output_load = output_free && (skid_valid || fifo_nonempty);
-  assign skid_load = !output_free && pop;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -142,17 +140,20 @@ module lfa_egress
   logic [WORD_BITS-1:0] output_word;
   assign output_word = skid_valid ? skid_word : head;
 
-  // The skid and output registers load through their D inputs, not behind clock gates. eg_ready arrives
-  // 624 ps into the cycle, and a gate's enable must be set up 51 ps before a gate clock that runs up to
-  // 150 ps ahead of the registers behind it.
+  // The skid word follows the head while the skid register is empty, so its load never waits for eg_ready.
   always_ff @(posedge clk) begin
-    if (skid_load) begin
+    if (!skid_valid) begin
       skid_word <= head;
     end
   end
 
+  // eg_ready arrives 624 ps into the cycle and has to reach 256 data registers. Their load enable is only
+  // output_free, one gate after the input, and they load whatever the head holds when no word is waiting,
+  // because eg_data means nothing while eg_valid is low. They load through their D inputs, not behind a
+  // clock gate, whose enable would have to be set up 51 ps before a gate clock that runs up to 150 ps
+  // ahead of the registers behind it.
   always_ff @(posedge clk) begin
-    if (output_load) begin
+    if (output_free) begin
       eg_data <= output_word[255:0];
     end
   end
