@@ -238,3 +238,47 @@ documents.
      - low
      - The freeze section lists both changes with their commits and runs.
      - none (document only)
+
+Review of the egress load enables
+---------------------------------
+
+A later change after freeze took ``eg_ready`` off the skid word and left the 256 data bits of the output
+register with one gate of enable logic (run 022). It was reviewed apart from its design work in the same
+way. A miter of the old and new module, with the same free inputs, a reset in the first cycle only and no
+limit on the packer's words, proved by k-induction (sby, yices, full 256-bit width, closed at step 3) that
+``eg_valid``, ``eg_bytes``, ``eg_last``, ``out_credit`` and ``frame_done`` are equal in every cycle and
+``eg_data`` in every cycle where ``eg_valid`` is high. That proof models the clock gates as load enables.
+With the kit's gate model it ran as a bounded check of 11 clock cycles only. A four-state simulation of both
+copies for 20,000 cycles (6,454 words) found no difference, and a mutant whose skid word loads in every
+cycle failed the miter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U4
+     - ``eg_data`` now changes while ``eg_valid`` is low. Once the FIFO drains it shows the entry at the read
+       pointer, which holds the word sent 16 words earlier, with nonzero bytes above ``eg_bytes``, and in
+       four-state simulation it is unknown in idle cycles until 16 words have passed. A monitor that checks
+       ``eg_data`` without gating on ``eg_valid`` would fail.
+     - low
+     - The interface specification states that ``eg_data`` carries no word and can change while ``eg_valid``
+       is low.
+     - testbench (checks ``eg_data`` only while ``eg_valid`` is high), four-state check (control outputs)
+   * - U5
+     - The module's first comment said ``eg_ready`` reaches only the output register and the valid flags. It
+       also reaches the flag that tells the frame counter a word was taken.
+     - low
+     - The comment names that flag.
+     - none (comment only)
+   * - U6
+     - The skid word now follows every popped word, so it switches about five times as often (7,990 against
+       1,587 changes in 20,000 cycles), and ``eg_data`` a little more.
+     - low
+     - Not changed. The power figure comes from the sign-off run on the new netlist with the bench's activity.
+     - top sign-off ``power``

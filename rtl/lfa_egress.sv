@@ -2,7 +2,8 @@
 // register and the output register that drives eg_*. The packer holds a credit for every word it has in flight,
 // and a credit goes back when a word leaves the FIFO, so the FIFO never overflows and has no full flag. The FIFO
 // pops whenever the skid register is empty, and a word that the output register can't take waits there, so
-// eg_ready reaches only the output register and the valid flags, never the FIFO or the skid word.
+// eg_ready reaches only the output register, the valid flags and the flag that tells the frame counter a word
+// was taken, never the FIFO or the skid word.
 module lfa_egress
   import lfa_pkg::*;
 (
