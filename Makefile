@@ -93,12 +93,13 @@ $(addsuffix -eco-again,$(LEVELS)): %-eco-again:
 	cd $(call results,$*) && cp 5_2_route_drt.odb 5_2_route.odb && rm -f 5_2_route_eco.odb
 	$(MAKE) $*-eco
 
-# The repair joins the route only with ECO=1, because no final database of the last
-# pass went through it (run 018).
-ECO ?= 0
-route_input = $(if $(filter 1,$(ECO)),eco,drt)
+# The repair joins the route of the levels in ECO_LEVELS. Only the top uses it, to set the
+# partitions' clock offsets on the extracted routes.
+ECO_LEVELS ?= $(TOP)
+route_input = $(if $(filter $(1),$(ECO_LEVELS)),eco,drt)
+$(foreach level,$(LEVELS),$(eval $(level)-route: $(level)-$(call route_input,$(level))))
 
-$(addsuffix -route,$(LEVELS)): %-route: %-$(route_input)
+$(addsuffix -route,$(LEVELS)): %-route:
 	$(call orfs,$*) route
 
 # ORFS merges the GDS again on every call, and each merge stamps a new date into it,

@@ -110,12 +110,19 @@ set ::env(HOLD_SLACK_MARGIN) 3
 # The resizer warns that it has no estimate of its own (EST-0027). It then times the new
 # nets without wire, which is close enough for the short nets of a last repair.
 global_route -start_incremental
+if { [env_var_exists_and_non_empty LFA_ECO_TCL] } {
+  source $::env(LFA_ECO_TCL)
+}
 repair_design_helper
 repair_timing_helper -setup
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing_helper -hold
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-::move_hold_delays
+
+# Only the delay cells of this repair go beside their loads. Moving the routed ones as
+# well changed 190 nets for a repair of 3 buffers, and the router then did not converge
+# (run 021).
+::move_hold_delays $placed
 
 # Cells that the repair left alone are locked, so legalization moves only the new and
 # resized ones.

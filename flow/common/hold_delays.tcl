@@ -9,12 +9,16 @@
 # budget of the input (run 009).
 
 # Each repair cell goes beside its load, where it drives only a short net. Cells
-# already within 5 um stay put, so that a later round leaves their routes alone.
-proc ::move_hold_delays { } {
+# already within 5 um stay put, so that a later round leaves their routes alone, and so
+# do the cells named in keep (a dict keyed by instance name).
+proc ::move_hold_delays { { keep {} } } {
   set near [ord::microns_to_dbu 5.0]
   set moved 0
   foreach inst [[ord::get_db_block] getInsts] {
     if { ![regexp {^hold\d+$} [$inst getName]] || ![regexp {^HB\dxp67_} [[$inst getMaster] getName]] } {
+      continue
+    }
+    if { [dict exists $keep [$inst getName]] } {
       continue
     }
     set net [[$inst findITerm Y] getNet]

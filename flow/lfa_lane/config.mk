@@ -72,9 +72,11 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 15
 include $(LFA_ROOT)/flow/common/clock.mk
 
-# The spine's read-data AND-OR came out at 0.383 ns of slew against 0.32 after
-# extraction (run 017), so repair aims below the limit.
-export SLEW_MARGIN = 20
+# Repair aims well below the slew limit, because extraction reads long nets slower than
+# the estimates. The spine's read-data AND-OR came out at 0.383 ns against 0.32 (run 017),
+# and with a 20% margin a buffer driving 76 of its select inputs still reached 0.336 ns
+# (run 021), where the global route's estimate had kept it under 0.256.
+export SLEW_MARGIN = 40
 export CAP_MARGIN = 10
 
 # routing

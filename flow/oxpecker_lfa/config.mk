@@ -58,12 +58,13 @@ export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_ports.tcl
 
-# Slew is repaired to 80% of the limit, because the nets across the packer's height
-# can't be buffered and came out slower after detailed routing than on the estimates.
-# Timing repair keeps its buffers. In functional mode the flow times scan_en, which
+# Slew is repaired to 55% of the limit. On the long nets through the column the global
+# route's estimate read 0.20 to 0.27 ns where the extracted route gave 0.33 to 0.41, about
+# 1.6 times as much, and 80% of the limit left nine pins over it (run 021). Timing repair
+# keeps its buffers. In functional mode the flow times scan_en, which
 # sign-off holds by case analysis, and removing buffers to speed it up merged scan
 # enable nets of 48 loads into nets of 93 with 390 ps of slew.
-export SLEW_MARGIN = 20
+export SLEW_MARGIN = 45
 export SKIP_BUFFER_REMOVAL = 1
 
 # Beside the packer the column is all channel and packer, with no rows for 121 um. A
@@ -101,3 +102,12 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 
 # final report: power layer resistance and net names
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl
+
+# post-route repair: the partitions' clock offsets on the extracted routes first
+# The router does not keep a routed database's wires as they are. On the unchanged
+# packer it found 102 violations in each of its first two passes and none after the
+# third, and on the lane 736 and then 653 for a repair of 5 nets, 10 minutes a pass.
+# The top's nets are all routed again from their guides, as in the flow's own detailed
+# route, which also avoids the stop on pins of untouched nets (DRT-1231).
+export LFA_ECO_TCL = $(TOP_FLOW_DIR)/eco_clock.tcl
+export ECO_REROUTE = all

@@ -101,38 +101,21 @@ if { $covered != [dict size $latencies] } {
 # more wire than the partitions' and scale less between the corners, and groups matched
 # at SS alone left the partitions 30 to 39 ps early at FF. Each round adds or takes out
 # as many buffers as the delay of the group's last buffers suggests, to the nearest
-# buffer, until no group moves. The groups that capture eg_ready are aimed 25 ps later,
-# still inside the skew window of port registers. That input's budget is counted from the
-# registers' mean, and its path to the skid and output registers has to fan out to 526
-# load enables, which left it 51 ps short at the clock tree with one aim for all (run 021).
+# buffer, until no group moves. Every group has the same aim, the registers that capture
+# eg_ready too. Those were aimed 25 ps late in run 021 for that input's setup, and then
+# missed hold by 26 ps at FF. The egress now gives eg_ready a short path to its loads.
 proc ::group_latency { group slow fast } {
   return [::weighted_latency [::group_mean $group $slow slow] [::group_mean $group $fast fast]]
 }
 
-set ready {}
-foreach path [find_timing_paths -from [get_ports eg_ready] -path_delay max -group_path_count 10000 -endpoint_path_count 1] {
-  lappend ready [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
-}
 set fast [::register_latencies fast]
 set means [lmap group $groups {::group_latency $group $latencies $fast}]
 set target [tcl::mathfunc::max {*}$means]
-set aims {}
+set aims [lrepeat [llength $groups] $target]
 foreach group $groups mean $means {
   lassign $group name root kind members
-  set late 0.0
-  foreach pin $members {
-    if { [lsearch -exact $ready [file dirname $pin]] >= 0 } {
-      set late 25.0
-      break
-    }
-  }
-  if { $kind eq "gate" && [lsearch -exact $ready [get_full_name [get_cells -of_objects [::sta_pin $root]]]] >= 0 } {
-    set late 25.0
-  }
-  lappend aims [expr {$target + $late}]
   utl::info FLW 516 [format "%s %s: %d registers at %.1f ps at SS and %.1f ps at FF before delay, aimed at %.1f ps" \
-    $kind $name [llength $members] [::group_mean $group $latencies slow] [::group_mean $group $fast fast] \
-    [lindex $aims end]]
+    $kind $name [llength $members] [::group_mean $group $latencies slow] [::group_mean $group $fast fast] $target]
 }
 
 # Buffers are added in front of a group's root, or the last one added is taken out again.
