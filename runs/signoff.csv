@@ -4,18 +4,18 @@ lfa_lane,bench_egress_bytes_per_cycle,19.68
 lfa_lane,bench_raw_bytes_per_cycle,26.97
 lfa_lane,bench_window_end_ns,3330.7
 lfa_lane,bench_window_start_ns,722.4
-lfa_lane,cell_area_um2,7216.5
+lfa_lane,cell_area_um2,7325.98
 lfa_lane,core_area_um2,35462.3
 lfa_lane,die_area_um2,37115.5
 lfa_lane,excepted_endpoints,0
 lfa_lane,exceptions,2
-lfa_lane,hold_slack_ns,0.003911
+lfa_lane,hold_slack_ns,0.010562
 lfa_lane,period_ns,0.9596
-lfa_lane,power_mw,63.9225
-lfa_lane,setup_slack_ns,0.006853
+lfa_lane,power_mw,63.9882
+lfa_lane,setup_slack_ns,-0.025491
 lfa_lane,synth_cells,46287
 lfa_lane,timed_endpoints,35736
-lfa_lane,wire_length_um,424785
+lfa_lane,wire_length_um,425441
 lfa_packer,bench_cycles,3691
 lfa_packer,bench_egress_bytes_per_cycle,19.68
 lfa_packer,bench_raw_bytes_per_cycle,26.97
