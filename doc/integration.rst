@@ -12,10 +12,14 @@ names the run that its figures come from. No level signs off yet. The lane's and
 end with open items, and the top's run fails on setup and hold in the egress path and on slew, as the
 sections below say where it matters to the chip.
 
-Run 021 built every level again on the same floorplans, pins and power grids, with the egress skid register
-and the repair margins of that run. Its figures (IR drop 0.80% at the top, the top's hold from ``eg_ready``,
-the clock offsets at FF) are in the README and the run's record, and the tables below still give those of
-runs 017 to 020.
+Run 021 built every level again on the same floorplans, pins and power grids, and run 022 built the lane and
+the top once more (lane slew margin, egress load enables, partition output buffers, partition clock offsets
+set after routing). Their figures are in the README and the runs' records, and the tables below still give
+those of runs 017 to 020 unless a row names a later run. What changed for the chip in run 022: the
+``eg_data`` bus can change while ``eg_valid`` is low (interface specification, section Words), the top misses
+hold at FF by 5.8 ps on five ``eg_data`` registers from ``eg_ready``, and the partitions' mean register
+arrivals lie within -6.7 to +9.9 ps of the top's at FF and -16.3 to +28.4 ps at SS (``make clock-skew``). The
+rebuilt lane's mean register latency from its clock pin is 237.6 ps at SS and 152.1 ps at FF.
 
 Outline and pins
 ----------------

@@ -105,3 +105,85 @@ A swap between flavours of one cell keeps every pin shape, so it needs no new ro
 counts the two nets as changed and the router then passes over the whole lane. The lane's final database
 in this run is its detailed route without that repair, because the top had already been built on its
 views by then.
+
+Top
+---
+
+The top was built from synthesis on the lane of this run and the packer of run 021 (commit f78845c,
+8 threads). Placement buffered 70 partition outputs at their pins. Detailed routing took 35 minutes and
+17.2 GB and ended with no marker. The post-route repair measured the partitions' clock offsets on the
+extracted routes and added one delay buffer at four clock pins::
+
+   [INFO FLW-0721] u_lane0: -20.1 ps from the top's mean at SS and -4.7 ps at FF, +1 delay buffers
+   [INFO FLW-0721] u_lane1: -7.6 ps from the top's mean at SS and -17.2 ps at FF, +1 delay buffers
+   [INFO FLW-0721] u_lane2: -16.6 ps from the top's mean at SS and -0.8 ps at FF, +0 delay buffers
+   [INFO FLW-0721] u_lane3: -2.1 ps from the top's mean at SS and -12.4 ps at FF, +1 delay buffers
+   [INFO FLW-0721] u_packer: +11.3 ps from the top's mean at SS and -16.2 ps at FF, +1 delay buffers
+   [INFO FLW-0703] 14 nets and 7 cells changed by the repair
+   [INFO FLW-0707] 22583 signal nets routed again from their guides
+
+Routing every net again took 30 minutes and ended with no marker. The flow's own reading after the repair
+(setup -57.0 ps) times ``scan_en`` in functional mode, which sign-off holds by case analysis.
+
+``signoff run signoff/oxpecker_lfa.toml -j 8 --record`` on this database::
+
+   PASS  electrical   13 of 13 items passed
+   OPEN  slack        28 of 30 items passed
+        fail hold/func/FF: -0.005809 ns (at least 0), eg_ready to eg_data[217]$_DFFE_PP_/D; 5 of 13339
+        endpoints miss, by 0.02767 ns in all
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top, run 021
+     - Top, run 022
+   * - setup at SS, registers and inputs
+     - met
+     - met (+6.8 ps at ``eg_bytes[2]`` in the flow's extraction)
+   * - output setup at SS
+     - -3.6 ps at ``eg_data[206]``
+     - met
+   * - hold at FF
+     - -26.3 ps (111 endpoints)
+     - -5.8 ps (5 endpoints)
+   * - hold at SS and TT
+     - -23.1 and -23.2 ps
+     - met
+   * - slew at SS (limit 0.32 ns)
+     - 0.413 ns on 9 pins
+     - pass
+   * - design area after routing
+     - 156,549 um2
+     - 156,653 um2
+
+Clock skew, flat timing and own checks
+--------------------------------------
+
+``make clock-skew`` passes at both corners. At SS the partitions lie -16.3 to +28.4 ps from the top's
+register mean (limit 30), and at FF -6.7 to +9.9 ps (limit 15, run 021: -24.0 ps at u_lane3)::
+
+   partition u_lane1: clock pin 164.6 ps, register latency 152.1 ps, registers at 316.7 ps, -6.7 ps from the top's mean, ok
+   partition u_packer: clock pin 150.1 ps, register latency 166.9 ps, registers at 317.0 ps, -6.5 ps from the top's mean, ok
+
+``make flat-timing`` fails::
+
+   func slow setup: WNS -28.8 ps, 14 endpoints
+   func fast hold: WNS -27.7 ps, 265 endpoints
+   edge u_packer / u_lane2: clock arrivals -80.6 ps apart at SS
+
+Its setup misses are output ports (``eg_data[226]`` worst), and its hold misses are ``eg_ready`` again,
+both timed against the mean arrival of every register of all levels, which the lanes now pull earlier. The
+lanes' edge registers lie 61 to 81 ps before the packer's at SS, against 8 to 31 ps in run 021. The rebuilt
+lane's mean register latency is 237.6 ps at SS (256.5 ps before), and its read-port registers lie well
+before that mean, while the top's tree and ``make clock-skew`` balance the means. The partition edges
+themselves keep their setup slack (+261 ps or more) and miss hold by 2.6 ps at most (u_lane2 and the
+packer into the top). The scan flush (166 chains, 318 shifts), the four-state check, utilization (53.2%
+and 52.0%), SLVT share (0% at every level) and the floorplan check pass on these databases.
+
+What was not run
+----------------
+
+``make signoff`` was not run as one command from a clean checkout. The packer is the database of run 021,
+and the lane's post-route repair was only tried on a copy. The top's trial routes on run 021's partition
+views were stopped before they ended.

@@ -316,3 +316,39 @@ OpenROAD's design area (cells and macros over the core).
      - not run
      - not run
      - not run
+   * - 022
+     - lfa_lane
+     - GDS and views, sign-off OPEN (rebuilt, 40% slew margin)
+     - -25.5 (SRAM write data, estimate)
+     - -0.049
+     - +10.6 (FF)
+     - 0
+     - 0
+     - 19,877
+   * - 022
+     - lfa_lane
+     - post-route repair on a copy (one threshold-voltage swap), not applied
+     - +0.4 (repair's own reading)
+     - 0
+     - +9.7 (before)
+     - not run
+     - not run
+     -
+   * - 022
+     - oxpecker_lfa
+     - GDS and views, post-route clock offsets, sign-off (egress load enables, partition output buffers, 45% slew margin)
+     - met
+     - 0
+     - -5.8 (FF)
+     - 0
+     - 0
+     - 156,653
+   * - 022
+     - all, flat
+     - flat timing and own checks on run 022
+     - -28.8 (outputs)
+     - -0.224
+     - -27.7 (FF)
+     - not run
+     - not run
+     - not run
