@@ -181,6 +181,16 @@ themselves keep their setup slack (+261 ps or more) and miss hold by 2.6 ps at m
 packer into the top). The scan flush (166 chains, 318 shifts), the four-state check, utilization (53.2%
 and 52.0%), SLVT share (0% at every level) and the floorplan check pass on these databases.
 
+The whole top run took 51 minutes on 8 jobs and ended::
+
+   PASS  drc          3 of 3 items passed, 3044 s
+   OPEN  levels       0 of 2 items passed
+   SIGNOFF OPEN oxpecker_lfa (not signed off): 26 passed; open: slack, levels, goals
+
+The levels check also reports the packer's PASS of run 021 as changed since, because its run reads
+``rtl/lfa_egress.sv`` too, so the packer's run has to be repeated. IR drop, power, LVS, routing, clocks,
+equivalence, bench, coverage and mutants (the same four survivors) pass.
+
 What was not run
 ----------------
 

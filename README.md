@@ -12,8 +12,8 @@ The design is **not signed off**. In run 022 the lane and the top were built aga
 no router marker, and each level was judged by a whole sign-off run. The packer (run 021) gives SIGNOFF PASS.
 The lane gives SIGNOFF OPEN on two SRAM write-data setup paths (-25.5 ps, an estimate on the SRAM's
 typical-only view) and on its locked aspect goal, which names a figure that the sign-off command does not
-measure. The top's open items are hold at FF (-5.8 ps on 5 endpoints from `eg_ready`), its levels check and
-its aspect goal. Clock skew passes at both corners, and flat timing fails. Each miss stands in
+measure. The top gives SIGNOFF OPEN (26 checks pass, DRC on 396 sampled windows) on hold at FF (-5.8 ps on
+5 endpoints from `eg_ready`), its levels check and its aspect goal. Clock skew passes at both corners, and flat timing fails. Each miss stands in
 `signoff/pending` with its figure and cause (see Status).
 
 ## Targets and results
@@ -70,7 +70,8 @@ Open, each listed in `signoff/pending`:
   lane's views by then and the router passes over the whole lane after any repair.
 - Top: hold -5.8 ps at FF on 5 of 13,339 endpoints, from `eg_ready` into output data registers on the
   shortest branches of its load-enable tree (run 021: -26.3 ps on 111 endpoints).
-- The top's levels check, which needs the lane's own run to pass.
+- The top's levels check, which needs the lane's own run to pass and the packer's run repeated, since its
+  PASS of run 021 predates the egress change that its run also reads.
 - The locked goals on the lane's and the top's aspect divide `width_um` by `height_um`, figures that the
   sign-off command does not measure, so both goals end in error. The measured ratios are within them.
 - Flat timing fails: setup -28.8 ps at 14 output ports and hold -27.7 ps at FF from `eg_ready`, both timed
