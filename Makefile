@@ -53,9 +53,11 @@ $(addsuffix -abstract,$(PARTITIONS)): %-abstract: %-place
 abstracts: $(addsuffix -abstract,$(PARTITIONS))
 
 # all three levels through placement
-# The two partitions run side by side on four threads each, then the top on eight.
+# The two partitions run side by side, the lane on eight threads and the packer on four
+# (each level's config.mk pins its count, since a run repeats exactly only at the same
+# count), then the top on eight.
 place:
-	$(MAKE) -j2 NUM_CORES=4 abstracts
+	$(MAKE) -j2 abstracts
 	$(MAKE) $(TOP)-place
 
 # floorplan and scan targets on the placed databases
@@ -152,7 +154,8 @@ $(addsuffix -image,$(LEVELS)): %-image:
 images: $(addsuffix -image,$(LEVELS))
 
 # all three levels
-# The partitions run side by side on four threads each, to GDS and views, and the top
+# The partitions run side by side (lane on eight threads, packer on four, as pinned in
+# their config.mk), to GDS and views, and the top
 # then builds its tree against their routed views. The top starts again from synthesis
 # whenever the content of a partition view has changed, because its floorplan, clock tree
 # and timing all rest on those views.
@@ -160,7 +163,7 @@ partition_views = $(foreach level,$(PARTITIONS),$(addprefix $(call results,$(lev
 	_slow.latency _fast.latency))
 
 partition-views:
-	$(MAKE) -j2 NUM_CORES=4 $(addsuffix -views,$(PARTITIONS))
+	$(MAKE) -j2 $(addsuffix -views,$(PARTITIONS))
 
 top-inputs: partition-views
 	for view in $(partition_views); do \

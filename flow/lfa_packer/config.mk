@@ -6,7 +6,8 @@ export DESIGN_NICKNAME = lfa_packer
 PACKER_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 LFA_ROOT := $(abspath $(PACKER_FLOW_DIR)/../..)
 
-export NUM_CORES ?= 8
+# four threads, as in the runs recorded since run 021
+export NUM_CORES ?= 4
 
 # sources and constraints
 DESIGN_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(LFA_ROOT)/designs/lfa_packer.json)
