@@ -16,7 +16,7 @@ orfs = $(MAKE) -j1 -C $(FLOW_HOME) --no-print-directory \
 results = $(BUILD_DIR)/$(1)/results/asap7/$(1)/base
 
 .PHONY: all place abstracts check-floorplan clean cts route gds views partition-views top-inputs images signoff \
-	clock-skew $(addprefix signoff-,$(LEVELS)) \
+	clock-skew signoff-partitions $(addprefix signoff-,$(LEVELS)) \
 	$(addsuffix -synth,$(LEVELS)) $(addsuffix -floorplan,$(LEVELS)) $(addsuffix -place,$(LEVELS)) \
 	$(addsuffix -check,$(LEVELS)) $(addsuffix -abstract,$(PARTITIONS)) $(addprefix clean-,$(LEVELS)) \
 	$(foreach stage,cts grt drt eco eco-again route gds views image,$(addsuffix -$(stage),$(LEVELS)))
@@ -183,19 +183,23 @@ views: top-inputs
 	$(MAKE) $(TOP)-views
 
 # sign-off of every level
-# Each level is judged in a folder of its own, the partitions side by side and the top
-# after them, because the top's check of its levels reads their runs. The project's own
-# checks follow. Every step runs even after a failure, and the target fails if any did.
-# SIGNOFF OPEN exits 0 and passes here.
+# Each level is judged in a folder of its own. The partitions are judged side by side as
+# soon as their views are built, while the top is built, and the top after them, because
+# the top's check of its levels reads their runs. The project's own checks follow. Every
+# step runs even after a failure, and the target fails if any did. SIGNOFF OPEN exits 0
+# and passes here.
 SIGNOFF_RUNS := $(BUILD_DIR)/signoff_runs
 SIGNOFF_JOBS ?= 8
 
 $(addprefix signoff-,$(LEVELS)): signoff-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUNS)/$*
 
-signoff: views
+signoff-partitions: partition-views
+	$(MAKE) -k -j2 SIGNOFF_JOBS=4 $(addprefix signoff-,$(PARTITIONS))
+
+signoff:
 	status=0; \
-	$(MAKE) -k -j2 SIGNOFF_JOBS=4 $(addprefix signoff-,$(PARTITIONS)) || status=1; \
+	$(MAKE) -k -j2 signoff-partitions views || status=1; \
 	$(MAKE) signoff-$(TOP) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) flat-timing || status=1; \
