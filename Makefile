@@ -248,6 +248,11 @@ reports:
 		$(call results,$(level))/2_1_floorplan.odb &&) true
 	$(foreach level,$(LEVELS),$(PYTHON) flow/reports/slvt_share.py $(level) $(call results,$(level))/$(CHECK_STAGE).odb &&) true
 
+# edge, layers and span of each port group in the top's abstract, for the integration notes
+.PHONY: pin-sides
+pin-sides:
+	$(PYTHON) flow/reports/pin_sides.py $(call results,$(TOP))/$(TOP).lef $(TOP)
+
 # layout pictures for the documents, shrunk to a small palette image
 .PHONY: pictures
 picture_resolution = $(if $(filter $(1),$(TOP)),0.5,$(if $(filter $(1),lfa_packer),0.12,0.25))
