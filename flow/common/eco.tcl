@@ -177,12 +177,16 @@ if { [llength $scan_enable] } {
 utl::info FLW 714 "$swaps threshold-voltage swaps"
 ::report_state "swapped"
 
-# The resizer warns that it has no estimate of its own (EST-0027). It then times the new
-# nets without wire, which is close enough for the short nets of a last repair.
-global_route -start_incremental
+# The level's own edits come before the incremental global route. Inside it, taking out a
+# buffer makes the router merge the two nets' routes, which failed on the top's clock pad
+# at u_packer (GRT-0703, run 024).
 if { [env_var_exists_and_non_empty LFA_ECO_TCL] } {
   source $::env(LFA_ECO_TCL)
 }
+
+# The resizer warns that it has no estimate of its own (EST-0027). It then times the new
+# nets without wire, which is close enough for the short nets of a last repair.
+global_route -start_incremental
 repair_design_helper
 repair_timing_helper -setup
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]

@@ -72,7 +72,16 @@ foreach inst [$block getInsts] {
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clock_pad_eco_$added
     incr added
   }
+  # Pads are taken out by hand, nearest the pin first. remove_buffers took out two buffers
+  # for one name at u_lane3 (run 024).
   foreach name [lrange [::pin_pads $pin] 0 [expr {-$best - 1}]] {
-    remove_buffers $name
+    set pad [$block findInst $name]
+    set input_net [[$pad findITerm A] getNet]
+    set output_net [[$pad findITerm Y] getNet]
+    $pin disconnect
+    odb::dbInst_destroy $pad
+    $pin connect $input_net
+    odb::dbNet_destroy $output_net
+    utl::info FLW 722 "$name taken out in front of [$inst getName]/clk"
   }
 }
