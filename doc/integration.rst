@@ -6,34 +6,19 @@ Oxpecker-LFA comes to the chip as one hard block, ``oxpecker_lfa``, built in ASA
 own logic in the channels and port strips around them. The chip connects signals at the block's edges and
 power on its M9 straps, and routes nothing across it.
 
-The layout described here is the lane of run 017, the packer of run 018 and the top of run 019, which was
-built on those two. Flat timing and the project's own checks on these databases are run 020. Each table
-names the run that its figures come from. No level signs off yet. The lane's and the packer's sign-off runs
-end with open items, and the top's run fails on setup and hold in the egress path and on slew, as the
-sections below say where it matters to the chip.
-
-Run 021 built every level again on the same floorplans, pins and power grids, and run 022 built the lane and
-the top once more (lane slew margin, egress load enables, partition output buffers, partition clock offsets
-set after routing). Their figures are in the README and the runs' records, and the tables below still give
-those of runs 017 to 020 unless a row names a later run. What changed for the chip in run 022: the
-``eg_data`` bus can change while ``eg_valid`` is low (interface specification, section Words), the top misses
-hold at FF by 5.8 ps on five ``eg_data`` registers from ``eg_ready``, and the partitions' mean register
-arrivals lie within -6.7 to +9.9 ps of the top's at FF and -16.3 to +28.4 ps at SS (``make clock-skew``). The
-rebuilt lane's mean register latency from its clock pin is 237.6 ps at SS and 152.1 ps at FF.
-
-Run 023 repaired the lane (four threshold-voltage swaps, which left its LEF and Liberty views as they were)
-and the top (106 delay cells in front of short hold endpoints) on their routed databases. The top now meets
-hold at FF (+3.1 ps) and setup at SS (+1.6 ps). The partitions' mean register arrivals lie within -3.6 to
-+12.3 ps of the top's at FF and -13.4 to +32.3 ps at SS, where the packer is over its 30 ps. Flat timing now
-joins the parasitics of every net across a partition edge. It meets hold in both modes at both corners and
-misses setup at SS by 10.1 ps from ``eg_ready``, against the mean of all levels' registers.
+The layout described here is run 024, in which every level was built again from an empty build folder
+(commit e78adeb, the top's post-route repair with commit e96abf3). Each table names the run that its
+figures come from. The block does not sign off yet. The packer passes, the lane is open on a locked goal
+that the sign-off command cannot measure, and the top fails on one class of path, ``eg_ready`` into the
+egress output registers, by 3.4 ps of setup at SS and 4.9 ps of hold at FF. The sections below say where
+that matters to the chip.
 
 Outline and pins
 ----------------
 
-The block is 440.748 x 436.59 um (1.01:1, run 019). Its origin is the south-west corner, and all coordinates
+The block is 440.748 x 436.59 um (1.01:1, run 024). Its origin is the south-west corner, and all coordinates
 below are in the block's own frame. The partitions' lower-left corners are those of the floorplan in the
-Oxpecker-LFA design plan, section Floorplan, with which run 019 was built.
+Oxpecker-LFA design plan, section Floorplan, with which run 024 was built.
 
 .. list-table::
    :header-rows: 1
@@ -46,17 +31,17 @@ Oxpecker-LFA design plan, section Floorplan, with which run 019 was built.
      - Lower-left corner in the top (um)
    * - ``oxpecker_lfa``
      - 440.748 x 436.59
-     - 019
+     - 024
      - the block
      - (0, 0)
    * - ``lfa_lane``
      - 175.338 x 211.68
-     - 017
+     - 024
      - ``u_lane0`` R0, ``u_lane1`` MX, ``u_lane2`` MY, ``u_lane3`` R180
      - (15.07, 224.21), (15.07, 0.55), (250.40, 224.21), (250.40, 0.55)
    * - ``lfa_packer``
      - 36.072 x 120.96
-     - 018
+     - 024
      - ``u_packer`` R0
      - (202.37, 158.26)
 
@@ -74,66 +59,62 @@ edges in proportion to the top's flops north and south of the packer.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 10 10 12 34
+   :widths: 34 8 8 16 34
 
    * - Ports
      - Count
      - Edge
      - Layers
-     - Place along the edge
+     - Place along the edge (um)
    * - ``m0_*`` (matcher 0)
      - 123
      - west
      - M4, M6
-     - level with ``u_lane0``
+     - y 227.20 to 281.78, level with ``u_lane0``
    * - ``m1_*`` (matcher 1)
      - 123
      - west
      - M4, M6
-     - level with ``u_lane1``
+     - y 154.62 to 209.21, level with ``u_lane1``
    * - ``m2_*`` (matcher 2)
      - 123
      - east
      - M4, M6
-     - level with ``u_lane2``
+     - y 227.23 to 281.76, level with ``u_lane2``
    * - ``m3_*`` (matcher 3)
      - 123
      - east
      - M4, M6
-     - level with ``u_lane3``
+     - y 154.66 to 209.18, level with ``u_lane3``
    * - ``eg_*``
      - 265
      - north
      - M5, M7
-     - central column
-   * - ``scan_in``, ``scan_out`` bits 0 to 31 and 64 to 95
-     - 128
+     - x 204.67 to 242.81
+   * - ``scan_in``, ``scan_out`` bits 0 to 31, 64 to 95 and 142 to 161
+     - 168
      - north
      - M5, M7
-     - central column
+     - x 190.46 to 250.30
    * - ``apb_*``
      - 81
      - south
      - M5, M7
-     - central column
-   * - ``clk``, ``pclk``, ``rst_n``, ``presetn``, ``scan_en``
+     - x 200.32 to 216.22
+   * - ``clk``, ``scan_en``, ``presetn``, ``pclk``, ``rst_n``
      - 5
      - south
-     - M5, M7
-     - central column
-   * - ``scan_in``, ``scan_out`` bits 32 to 63 and 96 to 141
-     - 156
+     - M5 (``pclk`` and ``presetn`` M7)
+     - x 196.61, 196.70, 202.75, 211.71 and 234.24
+   * - ``scan_in``, ``scan_out`` bits 32 to 63, 96 to 141 and 162 to 165
+     - 164
      - south
      - M5, M7
-     - central column
-   * - ``scan_in``, ``scan_out`` bits 142 to 165
-     - 48
-     - north or south
-     - M5, M7
-     - central column
+     - x 190.46 to 250.30
 
-No run record lists the positions of single pins in run 019, nor which of the top's own chains leave to the
-north. The abstract of the hand-off, not this table, is the reference for a pin's place.
+The places are the spans of the pin shapes in the top's abstract of run 024, as ``make pin-sides`` lists
+them. The top's own chains 142 to 161 leave to the north and 162 to 165 (165 is the ``pclk`` chain) to the
+south. The abstract of the hand-off, not this table, is the reference for a single pin's place.
 
 Layers
 ------
@@ -153,15 +134,15 @@ M7 alone over the packer.
      - Blocked in its abstract
    * - ``lfa_lane``
      - M1 to M5
-     - M5, 36 straps a rail (run 017)
+     - M5, 36 straps a rail (run 024)
      - M1 to M5, with the top's M6 and M7 above it
    * - ``lfa_packer``
      - M1 to M6
-     - M6, 27 straps a rail (run 018)
+     - M6, 27 straps a rail (run 024)
      - M1 to M6, with the top's M7 above it
    * - ``oxpecker_lfa``
      - M1 to M7
-     - M9 (run 019)
+     - M9 (run 024)
      - M1 to M9
 
 Power
@@ -171,7 +152,7 @@ The block has one supply pair, ``VDD`` and ``VSS``. Its pins are vertical M9 str
 every 5.2 um over the whole core, so the two rails' straps alternate 2.6 um apart. Below them an M8 mesh of
 the same pitch feeds M7 and M6 straps, which land on the lanes' M5 pins and the packer's M6 pins.
 
-Sign-off analysed the grid of run 019 with a 16 um square bump pad every 50 um in both directions on each
+Sign-off analysed the grid of run 024 with a 16 um square bump pad every 50 um in both directions on each
 rail, in the pattern below. Every pad lies at least 8 um inside the die and over three or four M9 straps of
 its own rail, and is fed at three points on each of those straps, on the pad's centre line and 0.8 um inside
 its north and south edges. The chip's bump map should keep this pattern, or the block's drop must be
@@ -194,9 +175,9 @@ analysed again.
      - x = 45 + 50i for i from 0 to 7, y = 20 + 50j for j from 0 to 8
      - 675
 
-On the sign-off workload at TT (0.7 V) the block drew 267.4 mW in run 019, so each rail carries 382 mA, about
-5.3 mA a pad. Each lane draws 64.0 mW (91.4 mA a rail, run 017) and the packer 6.1 mW (run 018), which leaves
-about 5.4 mW for the top's own logic. The largest current in one grid segment was not recorded in run 019.
+On the sign-off workload at TT (0.7 V) the block drew 268.8 mW in run 024, so each rail carries 384 mA, about
+5.3 mA a pad. Each lane draws 64.0 mW (91.4 mA a rail) and the packer 6.1 mW, which leaves about 6.7 mW for
+the top's own logic. The largest current in one grid segment is not recorded.
 
 The static IR-drop limit of 3% on each rail is shared between the levels, because their drops add. The top's
 grid from the bumps down to the partitions' supply pins takes 2.0%, and each partition's own grid takes 1.0%.
@@ -213,20 +194,20 @@ grid from the bumps down to the partitions' supply pins takes 2.0%, and each par
    * - ``oxpecker_lfa``
      - 2.0%
      - 0.77% on each rail (5.4 mV)
-     - 019
+     - 024
      - passes
    * - ``lfa_lane``
      - 1.0%
-     - 0.31%
-     - 017
+     - 0.34%
+     - 024
      - passes
    * - ``lfa_packer``
      - 1.0%
-     - 0.17%
-     - 018
+     - 0.18%
+     - 024
      - passes
 
-The drops at a lane therefore add up to at most 1.08% of the supply. Note that the top's analysis draws each
+The drops at a lane therefore add up to at most 1.11% of the supply. Note that the top's analysis draws each
 partition's current from the centres of its supply pins, so a lane's whole current enters along one line at
 its mid-height. A lane draws its current over its whole area, so this is pessimistic for the top's share.
 
@@ -238,14 +219,16 @@ tree builder clocks the top's own registers, and the five partition clock pins a
 own, balanced against those registers on the mean of SS and FF. ``pclk`` enters on the same stretch of edge
 and reaches only the APB slave and its side of the two clock domain crossings.
 
-The insertion delay of the tree of run 019 is not measured, for either clock at either corner, in any run
-record. For scale, the tree of run 015, which run 019 replaced, gave the top's registers a mean ``clk``
-latency of 493.0 ps at SS and 329.6 ps at FF (run 016). The hand-off Liberty view of the top carries the tree
-in its clock pin's ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which a chip-level tree builder
-can balance against.
+The top's registers see ``clk`` with a mean insertion delay of 473.0 ps at SS and 296.4 ps at FF, with 43.4 ps
+and 38.2 ps between the earliest and the latest register (``make clock-skew``, run 024, extracted
+parasitics). The insertion delay of ``pclk`` is not measured by any run. The hand-off Liberty view of the top
+carries the tree in its clock pin's ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which a
+chip-level tree builder can balance against.
 
-Inside the block the partitions' registers should see the clock with the top's own. ``make clock-skew`` in
-run 020 gives the offsets below, against the top's mean register latency and a limit of 15 ps at FF.
+Inside the block the partitions' registers see the clock with the top's own. Each partition's register
+arrival is its clock pin's arrival plus the mean register latency that its own views give (lane 237.6 ps at
+SS and 152.1 ps at FF, packer 282.6 ps and 167.6 ps). ``make clock-skew`` in run 024 gives the offsets below,
+against the top's mean and the plan's limits of 30 ps at SS and 15 ps at FF.
 
 .. list-table::
    :header-rows: 1
@@ -255,15 +238,14 @@ run 020 gives the offsets below, against the top's mean register latency and a l
      - Partitions from the top's mean (ps)
      - Status
    * - SS
-     - -25.6 to +7.4
+     - ``u_lane0`` +3.8, ``u_lane1`` +10.8, ``u_lane2`` +9.0, ``u_lane3`` -0.7, ``u_packer`` +14.4
      - passes
    * - FF
-     - ``u_lane1`` -18.3, ``u_lane3`` -15.3, ``u_packer`` -19.7
-     - open
+     - ``u_lane0`` +5.9, ``u_lane1`` -0.2, ``u_lane2`` +10.2, ``u_lane3`` -5.0, ``u_packer`` -7.2
+     - passes
 
-Flat timing across all levels (run 020) puts the lanes' edge registers 41 to 85 ps before the top's and the
-packer's at SS, while the top's analysis on the lanes' timing views finds them balanced. The cause of that
-disagreement has not been found, and it stands as an open item.
+Flat timing across all levels (run 024) agrees: the registers on either side of every partition edge lie
+within 27.4 ps of each other at SS, and every path across a partition edge meets setup and hold.
 
 Port budgets
 ------------
@@ -276,8 +258,9 @@ port at the same time as the block's own registers, and any offset between the t
 The hand-off constraints give each port delay against the register nearest that mean at every corner.
 
 Of the 930.6 ps that the period leaves after setup uncertainty, the plan keeps about 500 ps inside the block
-for a matcher path and 306.6 ps for an egress path. Slack is from sign-off in run 019, setup at SS and hold at
-FF. Where the table says met, sign-off passed the item and the run does not record its slack.
+for a matcher path and 306.6 ps for an egress path. Slack in the table is from flat timing of run 024 (every
+level's netlist with the joined parasitics of the partition edges), setup at SS and hold at FF. Where the
+table says met, the top's sign-off of run 024 passed the item and flat timing does not split it out.
 
 .. list-table::
    :header-rows: 1
@@ -293,14 +276,14 @@ FF. Where the table says met, sign-off passed the item and the run does not reco
      - ``clk``
      - 432
      - 5,000
-     - met
-     - met
+     - +29.1 ps into the lanes, +81.0 ps out of them
+     - +5.4 ps into the lanes, +67.7 ps out of them
    * - egress
      - ``clk``
      - 624
      - 5,000
-     - -19.4 ps from ``eg_ready``, -10.7 ps at ``eg_last``
-     - met
+     - -14.9 ps from ``eg_ready``, +116.1 ps at the outputs
+     - -3.5 ps from ``eg_ready``, +43.9 ps at the outputs
    * - APB
      - ``pclk``
      - 5,000
@@ -326,13 +309,14 @@ FF. Where the table says met, sign-off passed the item and the run does not reco
      - not timed
      - not timed
 
-The ``eg_ready`` miss lies on 4 endpoints in the egress read pointer, and ``eg_last`` is one of 472 output
-endpoints. Flat timing (run 020) also finds setup 55.9 ps short at one top output port and hold at FF up to
-36.2 ps short on 338 endpoints fed from the input ports into the top. Both stand as open items.
+The ``eg_ready`` misses lie on 22 endpoints at SS and 2 at FF, all egress output registers. The top's own
+sign-off, which counts the budget from a register near the top's mean instead of the mean of every level,
+finds setup -3.4 ps on 6 of them and hold -4.9 ps on 2. The chip should treat ``eg_ready`` as short of its
+budget by those figures until the block is repaired. The output figures are the worst of the top's output
+ports.
 
 The registers at the ports must also sit close to the mean, because the budgets assume it. Sign-off allows
-48.0 ps (run 015), and in run 019 every port register is within that window. The run does not record the
-worst figure.
+48.0 ps, and the port registers of run 024 pass it (sign-off's ``port_skew_ns`` figure is 25.8 ps).
 
 The shipped constraints carry these timing exceptions in both modes, with the reasons that the block's own
 constraints give.
@@ -418,13 +402,16 @@ shift, as the Oxpecker-LFA interface specification explains in its section Scan.
      - ``pclk``
      - north or south
 
-In run 020 a flush passed through all 166 chains of the final netlists. The chains hold 151 to 243 flops, so
-a full load takes 243 shift cycles. The length of each level's own chains in these builds is not recorded.
+Each lane has 32 chains of 238 or 239 flops (7,617 flops), the packer 14 chains of 242 or 243 (3,395), and the
+top 24 chains of 150 to 254 (5,670), so a full load takes 254 shift cycles (run 024, from the chain lists
+that the flow writes). In run 024 a flush passed through all 166 chains of the final netlists in 318 shift
+cycles (``make scan-flush``).
 
-The scan ports have 5 ns outside the block in shift mode, as the table of port budgets shows. In run 019
-sign-off met setup and hold at every scan port, and its only hold miss in the block is -7.0 ps at FF on five
-egress FIFO registers fed from the slice register. Flat timing in shift mode met setup with 331.3 ps to spare
-at SS (run 020). Flat hold in shift mode is not recorded in that run.
+The scan ports have 5 ns outside the block in shift mode, as the table of port budgets shows. In run 024 the
+top's sign-off met setup at every scan port in shift mode, and its only hold miss in that mode is the
+``eg_ready`` window of the functional mode (-4.9 ps at FF on two egress output registers), which shift mode
+times the same way. Flat timing in shift mode met setup with 341.9 ps to spare at SS and missed hold at FF
+only on those same two registers (-3.5 ps).
 
 Scan enable
 ~~~~~~~~~~~
@@ -445,18 +432,45 @@ insertion delay after the edge at the pin. A tester at 100 MHz that moves ``scan
 clock edges leaves about 5 ns on each side, well beyond both. Hold on the ``pclk`` registers is not timed by
 the flow, so the margin after a ``pclk`` edge rests on those 5 ns alone.
 
-Whether the layouts of runs 017 to 019 meet these bounds is not measured. No run record gives the flow's
-final slack on these paths, and ``make handoff-scan-enable``, which times the tree flat on the final
-netlists and parasitics at SS and FF and prints the window around a capture edge, has not been recorded on
-these databases.
+``make handoff-scan-enable`` times the tree flat on the final netlists and parasitics of run 024. It reaches
+40,211 pins with a delay of 82.2 to 812.0 ps at SS and 43.7 to 521.6 ps at FF after a change at the pin, and
+gives these windows around a capture edge at the block's clock pin, in which ``scan_en`` must not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 36 36
+
+   * - Corner
+     - Clock
+     - Still before the edge
+     - Still after the edge
+   * - SS
+     - ``clk``
+     - 459.3 ps
+     - 374.3 ps
+   * - SS
+     - ``pclk``
+     - 351.0 ps
+     - 0.0 ps
+   * - FF
+     - ``clk``
+     - 312.7 ps
+     - 237.8 ps
+   * - FF
+     - ``pclk``
+     - 212.2 ps
+     - 8.4 ps
+
+A tester at 100 MHz that moves ``scan_en`` halfway between two clock edges keeps it still for about 5 ns on
+each side, far beyond every window.
 
 Hand-off views
 --------------
 
 ``make handoff`` collects the views of each level from its final results into ``build/handoff/LEVEL/``, writes
 the constraints of both modes, and fails if a view is missing, empty or of another design. It takes the final
-database that ``build/`` holds for each level, so it must run after the last build of every level. No run
-record yet covers ``make handoff`` on the databases of runs 017 to 019.
+database that ``build/`` holds for each level, so it must run after the last build of every level. In run 024
+it wrote nine views for each level and passed its own checks.
 
 .. list-table::
    :header-rows: 1

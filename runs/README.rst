@@ -388,3 +388,39 @@ OpenROAD's design area (cells and macros over the core).
      - not run
      - not run
      - not run
+   * - 024
+     - lfa_lane
+     - built again from an empty build folder, identical to run 023 (same four swaps, route kept), sign-off OPEN on the aspect goal
+     - +11.5 (SRAM write data, estimate)
+     - 0
+     - +10.6 (FF)
+     - 0
+     - 0
+     - 19,877
+   * - 024
+     - lfa_packer
+     - built again from an empty build folder on four threads, sign-off PASS (also with ``--release``)
+     - +33.2
+     - 0
+     - +6.6 (FF)
+     - 0
+     - 0
+     - 2,353
+   * - 024
+     - oxpecker_lfa
+     - top's repair stopped on a clock pad (GRT-0703), fixed and run again (3 pads out, 1 in, 60 delay cells, every net routed again), sign-off FAIL on ``eg_ready`` setup and hold
+     - -3.4 (``eg_ready`` into ``eg_bytes``)
+     - -0.016
+     - -4.9 (FF, ``eg_ready`` into ``eg_data``)
+     - 0
+     - 0
+     - 156,658
+   * - 024
+     - all, flat
+     - flat timing and own checks on run 024; clock skew passes, every edge within 27.4 ps
+     - -14.9 (``eg_ready`` into output registers)
+     - -0.186
+     - -3.5 (FF)
+     - not run
+     - not run
+     - not run

@@ -21,33 +21,33 @@ lfa_packer,bench_egress_bytes_per_cycle,19.68
 lfa_packer,bench_raw_bytes_per_cycle,26.97
 lfa_packer,bench_window_end_ns,3330.7
 lfa_packer,bench_window_start_ns,722.4
-lfa_packer,cell_area_um2,2327.96
+lfa_packer,cell_area_um2,2321.08
 lfa_packer,core_area_um2,3703.55
 lfa_packer,die_area_um2,4363.27
 lfa_packer,excepted_endpoints,0
 lfa_packer,exceptions,2
-lfa_packer,hold_slack_ns,0.006437
+lfa_packer,hold_slack_ns,0.006607
 lfa_packer,period_ns,0.9596
-lfa_packer,power_mw,6.15574
-lfa_packer,setup_slack_ns,0.040288
+lfa_packer,power_mw,6.1486
+lfa_packer,setup_slack_ns,0.033239
 lfa_packer,synth_cells,11734
 lfa_packer,timed_endpoints,14260
-lfa_packer,wire_length_um,116094
+lfa_packer,wire_length_um,115712
 oxpecker_lfa,bench_cycles,3691
 oxpecker_lfa,bench_egress_bytes_per_cycle,19.68
 oxpecker_lfa,bench_raw_bytes_per_cycle,26.97
 oxpecker_lfa,bench_window_end_ns,3330.7
 oxpecker_lfa,bench_window_start_ns,722.4
-oxpecker_lfa,cell_area_um2,3556.02
+oxpecker_lfa,cell_area_um2,3560.76
 oxpecker_lfa,core_area_um2,191480
 oxpecker_lfa,die_area_um2,192426
 oxpecker_lfa,excepted_endpoints,312
 oxpecker_lfa,exceptions,14
-oxpecker_lfa,hold_slack_ns,0.003099
+oxpecker_lfa,hold_slack_ns,-0.004875
 oxpecker_lfa,max_delays_ns,0.9596
 oxpecker_lfa,period_ns,0.9596
-oxpecker_lfa,power_mw,268.809
-oxpecker_lfa,setup_slack_ns,0.001604
+oxpecker_lfa,power_mw,268.806
+oxpecker_lfa,setup_slack_ns,-0.003353
 oxpecker_lfa,synth_cells,16379
 oxpecker_lfa,timed_endpoints,27626
-oxpecker_lfa,wire_length_um,249134
+oxpecker_lfa,wire_length_um,249003
