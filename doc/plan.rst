@@ -495,9 +495,10 @@ branches, so at FF the lanes and the packer see the clock up to 39 ps before the
 edges into the top miss hold by up to 48.7 ps. The revised budget takes 5% of the period from each side's setup share and
 half of the channel's, none of which the run used, and keeps that 20% for the clock offset across the edge.
 Each partition is to be held to its own 336 ps at its ports, and the top's tree must bring every
-partition's registers within 15 ps of its own mean at FF as well as at SS. The partitions' sign-off
-configurations still carry the first version (384 ps inside) and move to the revised one at their next
-sign-off run.
+partition's registers within 15 ps of its own mean at FF as well as at SS. The partitions' constraints and
+sign-off configurations carry the revised version (623.7 ps outside every edge port) since run 017. In run
+024 every path across a partition edge met setup and hold in flat timing, and the registers on either side
+of each edge lay within 27.4 ps at SS.
 
 RTL freeze
 ----------
