@@ -132,6 +132,27 @@ path from the port is 4.9 ps short of hold. The delay cells of the hold repair o
 SS 2.5 times what they give at FF. The same window gave +1.6 and +3.1 ps in run 023. It stands in
 ``signoff/pending`` with its cause.
 
+A scratch session in OpenROAD, one corner at a time, on the final database with the flow's SPEF and the
+project's constraints, read the same worst figures as sign-off and the other check of each endpoint:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - Setup at SS
+     - Hold at FF
+   * - ``eg_data[201]``, ``eg_data[115]`` (behind a delay cell)
+     - +12.0, +11.3 ps
+     - -4.9, -3.7 ps
+   * - ``eg_bytes[0]`` to ``eg_bytes[4]`` (behind a delay cell)
+     - -3.4 to -2.7 ps
+     - +12.5 to +13.1 ps
+
+Every failing endpoint therefore still has a window of 7 to 10 ps. The repair chose its delay cells with
+both corners loaded in one session, where it read these paths 1.6 to 3.0 ps better than sign-off, and it has
+only two cells to choose from. A choice judged one corner at a time, with a finer step of delay, is the next
+attempt.
+
 Clock balance and flat timing
 -----------------------------
 
