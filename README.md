@@ -69,7 +69,9 @@ Open, each listed in `signoff/pending`:
   into the egress output registers, and flat timing misses the same window (setup -14.9 ps, hold -3.5 ps).
   The port budget counts from a reference register in the egress FIFO, whose clock branch shares only the
   trunk down to `clock_trunk_4` with the output registers, so 5% OCV falls on about 280 ps of branch in both
-  checks. Run 023 met the same window by +1.6 and +3.1 ps.
+  checks. Run 023 met the same window by +1.6 and +3.1 ps. Each failing endpoint still has 7 to 10 ps
+  between its setup and hold slack, so a finer choice of delay cell, judged one corner at a time, is the
+  next attempt.
 - The locked goals on the lane's and the top's aspect divide `width_um` by `height_um`, figures that the
   sign-off command does not measure, so both goals end in error. The measured ratios are within them. The
   lane's run is OPEN on this goal alone, and so the top's levels check stays open too.
