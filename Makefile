@@ -19,7 +19,7 @@ results = $(BUILD_DIR)/$(1)/results/asap7/$(1)/base
 	clock-skew signoff-partitions $(addprefix signoff-,$(LEVELS)) \
 	$(addsuffix -synth,$(LEVELS)) $(addsuffix -floorplan,$(LEVELS)) $(addsuffix -place,$(LEVELS)) \
 	$(addsuffix -check,$(LEVELS)) $(addsuffix -abstract,$(PARTITIONS)) $(addprefix clean-,$(LEVELS)) \
-	$(foreach stage,cts grt drt eco eco-again route gds views image,$(addsuffix -$(stage),$(LEVELS)))
+	$(foreach stage,cts grt drt eco eco-again trim-again route gds views image,$(addsuffix -$(stage),$(LEVELS)))
 
 all: place
 
@@ -83,17 +83,32 @@ $(addsuffix -drt,$(LEVELS)): %-drt:
 # name 5_2_route.odb, from which the flow's fill and final steps go on. A detailed route
 # newer than the last repair is repaired again, and %-eco-again repeats the repair on the
 # kept route.
+# The levels in TRIM_LEVELS then get threshold-voltage trims judged one corner a session
+# (flow/common/eco_trim.tcl), written as 5_2_route_trim.odb.
+TRIM_LEVELS ?= $(TOP)
+eco_result = $(if $(filter $(1),$(TRIM_LEVELS)),trim,eco)
+trim_steps = find:slow measure:fast apply:slow check:fast
+trim = for step in $(trim_steps); do \
+	  $(call orfs,$(1)) TRIM_STEP=$${step%:*} CORNERS=$${step\#*:} RUN_SCRIPT=$(CURDIR)/flow/common/eco_trim.tcl \
+	    RUN_LOG_NAME_STEM=5_5_trim_$${step%:*} run || exit 1; \
+	done
+
 $(addsuffix -eco,$(LEVELS)): %-eco: %-drt
-	cd $(call results,$*) && if ! cmp -s 5_2_route.odb 5_2_route_eco.odb; then \
+	cd $(call results,$*) && if ! cmp -s 5_2_route.odb 5_2_route_$(call eco_result,$*).odb; then \
 	  cp 5_2_route.odb 5_2_route_drt.odb && \
 	  $(call orfs,$*) RUN_SCRIPT=$(CURDIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_3_eco_extract run && \
 	  $(call orfs,$*) RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run && \
-	  cp 5_2_route_eco.odb 5_2_route.odb; \
+	  $(if $(filter $*,$(TRIM_LEVELS)),$(call trim,$*) &&) \
+	  cp 5_2_route_$(call eco_result,$*).odb 5_2_route.odb; \
 	fi
 
 $(addsuffix -eco-again,$(LEVELS)): %-eco-again:
-	cd $(call results,$*) && cp 5_2_route_drt.odb 5_2_route.odb && rm -f 5_2_route_eco.odb
+	cd $(call results,$*) && cp 5_2_route_drt.odb 5_2_route.odb && rm -f 5_2_route_eco.odb 5_2_route_trim.odb
 	$(MAKE) $*-eco
+
+# the trims alone, on the repaired database
+$(addsuffix -trim-again,$(LEVELS)): %-trim-again:
+	cd $(call results,$*) && $(call trim,$*) && cp 5_2_route_trim.odb 5_2_route.odb
 
 # The repair joins the route of the levels in ECO_LEVELS: the lane for its last setup
 # paths, and the top for the partitions' clock offsets on the extracted routes and its

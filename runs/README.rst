@@ -424,3 +424,12 @@ OpenROAD's design area (cells and macros over the core).
      - not run
      - not run
      - not run
+   * - 026
+     - oxpecker_lfa
+     - post-route repair reads parasitics before constraints, mends hold at the short path's own gate input, no clones in its setup repair, per-corner trim; sign-off ``slack`` finds nothing failing (attempt d), the run gave no verdict
+     - +2.5 (per-corner trim, ``eg_data[117]``)
+     - 0
+     - +3 or more (FF, per-corner trim)
+     - 0
+     - not run
+     - not run

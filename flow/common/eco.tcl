@@ -8,10 +8,6 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_drt.odb 5_1_grt.sdc
-source /opt/signoff/sdc.tcl
-set ::clock_tree_built 1
-source $::env(LFA_SDC)
-set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] hold_delays.tcl]
 
 # A new session starts with every cell allowed. Without the platform's list, slew repair
@@ -98,7 +94,15 @@ proc ::signatures { } {
 }
 
 # before
+# The parasitics come before the constraints, because the port budgets count from the
+# register nearest the mean clock arrival when the constraints are read. Read the other
+# way round, that was a register in another branch than sign-off's, and eg_ready's hold
+# at FF read 3 ps better than at sign-off (run 026).
 ::read_parasitics $::env(RESULTS_DIR)/5_2_route_drt.spef
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
+source $::env(LFA_SDC)
+set_propagated_clock [all_clocks]
 ::report_state "routed"
 report_check_types -max_slew -max_capacitance -violators -digits 3
 set before [::signatures]
@@ -188,7 +192,13 @@ if { [env_var_exists_and_non_empty LFA_ECO_TCL] } {
 # nets without wire, which is close enough for the short nets of a last repair.
 global_route -start_incremental
 repair_design_helper
-repair_timing_helper -setup
+
+# Setup repair resizes and swaps cells in place, on nets whose extracted wires it knows.
+# A clone or a new buffer gets a net without wire here, which reads too fast: run 026
+# cloned a leaf of eg_ready's buffer tree as a BUFx4 that then drove 17 loads in 66 ps
+# and left setup -8.0 ps after the detailed route.
+set ::env(SKIP_GATE_CLONING) 1
+repair_timing_helper -setup -skip_buffering
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing_helper -hold
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
@@ -198,8 +208,16 @@ set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 # the net's other loads: on the top's eg_ready tree, 82 of them took the worst hold from
 # -0.1 to -2.2 ps against an aim of +12 (run 023). So the repair aims just above zero, and
 # the delay cells take each endpoint to the level's own aim. Where the hold cell would
-# take the pin's setup slack under 3 ps, a buffer is tried in its place, and where that
-# does not fit either, the pin is left alone and reported.
+# take the pin's setup slack under its floor, a buffer is tried in its place. The floor is
+# 3 ps, or ECO_MEND_SETUP: the detailed route after the repair took up to 3 ps from the
+# top's eg_ready endpoints (run 026), so the top keeps 6.
+#
+# Where neither fits, the short path often reaches the endpoint's own gates by another
+# input than the long one: eg_ready comes to each eg_data mux by a fast inverter and by
+# the slow buffer tree of the load enable (run 026). The delay cell then goes in front of
+# the input that the short path takes, one gate back at a time, and stays where the
+# endpoint keeps its setup floor. Where that fails too, the endpoint keeps whichever
+# of the cells at its data pin, or none, misses its aims by the least, and is reported.
 proc ::pin_driver_inst { pin } {
   foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
     if { [$iterm isOutputSignal] } {
@@ -209,8 +227,70 @@ proc ::pin_driver_inst { pin } {
   return "NULL"
 }
 
+proc ::insert_mend { pin master } {
+  set db_pin [sta::sta_to_db_pin $pin]
+  lassign [$db_pin getAvgXY] -> x y
+  set name hold_mend_$::mend_count
+  incr ::mend_count
+  insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin -buffer_cell $master \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name
+  set cell [::pin_driver_inst $pin]
+  if { $cell eq "NULL" || ![string match ${name}* [$cell getName]] } {
+    utl::error FLW 718 "The delay cell in front of [get_full_name $pin] was not found."
+  }
+  return $cell
+}
+
+# taken out by hand, since remove_buffers left an empty net that stopped the check for
+# unrouted nets after a 33-minute detailed route (run 023)
+proc ::take_out_mend { pin cell } {
+  set db_pin [sta::sta_to_db_pin $pin]
+  set input_net [[$cell findITerm A] getNet]
+  set output_net [[$cell findITerm Y] getNet]
+  $db_pin disconnect
+  odb::dbInst_destroy $cell
+  $db_pin connect $input_net
+  if { [llength [$output_net getITerms]] == 0 && [llength [$output_net getBTerms]] == 0 } {
+    odb::dbNet_destroy $output_net
+  }
+}
+
+# inputs on the endpoint's shortest path whose gate drives nothing but the way to it,
+# nearest first
+proc ::own_short_inputs { pin } {
+  set inputs {}
+  set path_end [lindex [find_timing_paths -path_delay min -to $pin -group_path_count 1] 0]
+  if { $path_end eq "" } {
+    return $inputs
+  }
+  set points [lreverse [get_property $path_end points]]
+  set load [sta::sta_to_db_pin $pin]
+  foreach point [lrange $points 1 end] {
+    set point_pin [get_property $point pin]
+    if { [get_property $point_pin direction] ne "input" || [get_cells -quiet -of_objects $point_pin] eq "" } {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $point_pin]]
+    set output_net [[lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] getNet]
+    if { [regexp {^(S?DF|ICG|DHL|DLL)} [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]
+         || [llength [$output_net getITerms]] != 2 || [llength [$output_net getBTerms]] } {
+      break
+    }
+    set driven_load [lindex [lmap iterm [$output_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
+    if { $driven_load ne $load } {
+      break
+    }
+    lappend inputs $point_pin
+    set load [sta::sta_to_db_pin $point_pin]
+  }
+  return $inputs
+}
+
 set mend_cells {HB1xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+set mend_setup [expr {[env_var_exists_and_non_empty ECO_MEND_SETUP] ? $::env(ECO_MEND_SETUP) : 3.0}]
+set ::mend_count 0
 set mended 0
+set at_inputs 0
 set skipped {}
 foreach round {1 2 3} {
   set short {}
@@ -218,7 +298,8 @@ foreach round {1 2 3} {
                       -slack_max [expr {$mend_margin - 0.5}]] {
     set pin [get_property $path_end endpoint]
     set name [get_full_name $pin]
-    if { [get_property $pin direction] ne "input" || [get_cells -quiet -of_objects $pin] eq "" || $name in $skipped } {
+    if { [get_property $pin direction] ne "input" || [get_cells -quiet -of_objects $pin] eq ""
+         || [lsearch -exact -index 0 $skipped $name] >= 0 } {
       continue
     }
     lappend short $pin
@@ -227,40 +308,66 @@ foreach round {1 2 3} {
     break
   }
   foreach pin $short {
-    set db_pin [sta::sta_to_db_pin $pin]
-    lassign [$db_pin getAvgXY] -> x y
-    insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin -buffer_cell [lindex $mend_cells 0] \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name hold_mend_$mended
-    set cell [::pin_driver_inst $pin]
-    if { $cell eq "NULL" || ![string match hold_mend_* [$cell getName]] } {
-      utl::error FLW 718 "The delay cell in front of [get_full_name $pin] was not found."
-    }
-    foreach master [lrange $mend_cells 1 end] {
-      if { [get_property $pin slack_max] >= 3.0 } {
+    set options [list [list "" [get_property $pin slack_max] [get_property $pin slack_min]]]
+    set cell [::insert_mend $pin [lindex $mend_cells 0]]
+    set fits 0
+    foreach master $mend_cells {
+      $cell swapMaster [[ord::get_db] findMaster $master]
+      lappend options [list $master [get_property $pin slack_max] [get_property $pin slack_min]]
+      if { [get_property $pin slack_max] >= $mend_setup } {
+        set fits 1
         break
       }
-      $cell swapMaster [[ord::get_db] findMaster $master]
     }
-    if { [get_property $pin slack_max] < 3.0 } {
-      # taken out by hand, since remove_buffers left an empty net that stopped the check
-      # for unrouted nets after a 33-minute detailed route (run 023)
-      set input_net [[$cell findITerm A] getNet]
-      set output_net [[$cell findITerm Y] getNet]
-      $db_pin disconnect
-      odb::dbInst_destroy $cell
-      $db_pin connect $input_net
-      if { [llength [$output_net getITerms]] == 0 && [llength [$output_net getBTerms]] == 0 } {
-        odb::dbNet_destroy $output_net
-      }
-      lappend skipped [get_full_name $pin]
+    if { $fits } {
+      incr mended
       continue
     }
-    incr mended
+    ::take_out_mend $pin $cell
+
+    # in front of the short path's own inputs
+    set hold_before [get_property $pin slack_min]
+    foreach input [::own_short_inputs $pin] {
+      set cell [::insert_mend $input [lindex $mend_cells 0]]
+      if { [get_property $pin slack_max] >= $mend_setup && [get_property $pin slack_min] > $hold_before + 1.0 } {
+        utl::info FLW 727 [format "Hold endpoint %s: delay cell in front of %s, setup %.1f ps, hold %.1f ps" \
+          [get_full_name $pin] [get_full_name $input] [get_property $pin slack_max] [get_property $pin slack_min]]
+        set fits 1
+        break
+      }
+      ::take_out_mend $input $cell
+    }
+    if { $fits } {
+      incr mended
+      incr at_inputs
+      continue
+    }
+
+    # No place leaves the setup floor. Of the pin as it was and with each cell, the
+    # one kept misses its aims by the least, and the pin gets no further round.
+    set best ""
+    set best_score ""
+    foreach option $options {
+      lassign $option master setup hold
+      set score [expr {min($setup - $mend_setup, $hold - $mend_margin)}]
+      if { $best_score eq "" || $score > $best_score } {
+        set best $option
+        set best_score $score
+      }
+    }
+    lassign $best master setup hold
+    lappend skipped [list [get_full_name $pin] $master $setup $hold]
+    if { $master ne "" } {
+      ::insert_mend $pin $master
+      incr mended
+    }
   }
 }
-utl::info FLW 716 "$mended delay cells in front of short hold endpoints, [llength $skipped] left for their setup"
-foreach name $skipped {
-  utl::warn FLW 717 "Hold endpoint $name keeps its miss, because no delay cell leaves it 3 ps of setup slack."
+utl::info FLW 716 "$mended delay cells for short hold endpoints, $at_inputs of them in front of a gate input, [llength $skipped] endpoints short of setup"
+foreach entry $skipped {
+  lassign $entry name master setup hold
+  utl::warn FLW 717 [format "Hold endpoint %s: no delay cell leaves its setup floor; %s kept, setup %.1f ps, hold %.1f ps" \
+    $name [expr {$master eq "" ? "none" : $master}] $setup $hold]
 }
 
 # Only the delay cells of this repair go beside their loads. Moving the routed ones as

@@ -113,6 +113,13 @@ export LFA_ECO_TCL = $(TOP_FLOW_DIR)/eco_clock.tcl
 export ECO_REROUTE = all
 
 # Sign-off read hold at FF 5.8 ps short from eg_ready into five output data registers,
-# where the repair, with both corners loaded, had seen them met (run 022). Endpoints
-# under 9 ps of hold slack get a delay cell in front of their data pin.
+# where the repair had seen them met (run 022), because it read its constraints before the
+# parasitics and so timed the port from another reference register (run 026). Endpoints
+# under 9 ps of hold slack get a delay cell.
 export ECO_HOLD_MARGIN = 9
+
+# The repair times its own changes on the routes it started from, and the detailed route
+# after it took up to 3 ps of setup from eg_ready's endpoints at SS (run 026). Its setup
+# repair and its delay cells aim that much higher.
+export ECO_SETUP_MARGIN = 4
+export ECO_MEND_SETUP = 6

@@ -10,11 +10,12 @@ partitions with eight `fakeram7_64x256` SRAMs each, one `lfa_packer` partition a
 
 The design is **not signed off**. Run 024 built every level again from an empty build folder. The packer
 gives SIGNOFF PASS. The lane gives SIGNOFF OPEN on its locked aspect goal alone, whose formula names a figure
-that the sign-off command does not measure. The top gives SIGNOFF FAIL on one class of path, `eg_ready` into
-the egress output registers (setup -3.4 ps at SS, hold -4.9 ps at FF), and would otherwise be open on its
-aspect goal and its levels check. The partitions' clocks now balance against the top's (`make clock-skew`
-passes), and flat timing meets every path but the same `eg_ready` window.
-Each miss stands in `signoff/pending` with its figure and cause (see Status).
+that the sign-off command does not measure. The top gave SIGNOFF FAIL in run 024 on one class of path,
+`eg_ready` into the egress output registers (setup -3.4 ps at SS, hold -4.9 ps at FF). Run 026 changed the
+top's post-route repair (this commit): on run 024's route its sign-off `slack` check found no
+failing endpoint, but that sign-off run gave no verdict, and flat timing and the own checks were not run
+on it (`runs/026_eg_ready_repair.rst`). Each open item stands in `signoff/pending` with its figure and cause
+(see Status).
 
 ## Targets and results
 
@@ -65,13 +66,13 @@ passes sign-off on its rebuilt database.
 
 Open, each listed in `signoff/pending`:
 
-- The top misses setup at SS by 3.4 ps on 6 endpoints and hold at FF by 4.9 ps on 2, all from `eg_ready`
-  into the egress output registers, and flat timing misses the same window (setup -14.9 ps, hold -3.5 ps).
-  The port budget counts from a reference register in the egress FIFO, whose clock branch shares only the
-  trunk down to `clock_trunk_4` with the output registers, so 5% OCV falls on about 280 ps of branch in both
-  checks. Run 023 met the same window by +1.6 and +3.1 ps. Each failing endpoint still has 7 to 10 ps
-  between its setup and hold slack, so a finer choice of delay cell, judged one corner at a time, is the
-  next attempt.
+- The `eg_ready` window (run 024: setup -3.4 ps at SS, hold -4.9 ps at FF at the top, and flat timing
+  setup -14.9 ps, hold -3.5 ps). Run 026 found why the repair saw it met (it read its constraints before the
+  parasitics and so timed the port from another reference register), and mends hold at the gate input that
+  only the short path takes. Its best attempt (d) left the top's worst `eg_ready` setup at +2.5 ps at SS in
+  a per-corner session and sign-off's `slack` check with nothing failing, but that sign-off run was killed
+  before its verdict, and flat timing still shows run 024's figures. The next run is one `make signoff`
+  from a clean checkout.
 - The locked goals on the lane's and the top's aspect divide `width_um` by `height_um`, figures that the
   sign-off command does not measure, so both goals end in error. The measured ratios are within them. The
   lane's run is OPEN on this goal alone, and so the top's levels check stays open too.
@@ -95,7 +96,7 @@ project's sign-off. Python packages are in `model/requirements.txt`.
 | `make views` | both partitions to GDS and views, then the top on those views to GDS and views (about 3.5 hours on 15 cores, run 024) |
 | `make signoff` | `make views`, `signoff run` on each partition beside the top's build and on the top after it, the project's own checks and flat timing (about 4.5 hours) |
 | `make LEVEL-route`, `LEVEL-gds`, `LEVEL-views` | one level up to that stage |
-| `make LEVEL-eco`, `LEVEL-eco-again` | the post-route repair on the detailed route, or again from the kept route; the levels in `ECO_LEVELS` (by default the lane, for threshold-voltage swaps that keep its route, and the top, where it also sets the partitions' clock offsets and mends short hold endpoints) include it in `LEVEL-route` and everything after it |
+| `make LEVEL-eco`, `LEVEL-eco-again`, `LEVEL-trim-again` | the post-route repair on the detailed route, or again from the kept route, and the top's per-corner threshold-voltage trim after it; the levels in `ECO_LEVELS` (by default the lane, for threshold-voltage swaps that keep its route, and the top, where it also sets the partitions' clock offsets and mends short hold endpoints) include it in `LEVEL-route` and everything after it |
 | `make handoff` | the hand-off views of every level into `build/handoff/` (see `doc/integration.rst`) |
 | `make own-checks` | scan flush, four-state reset check, utilization and SLVT share, floorplan check and clock skew |
 | `make flat-timing` | flat timing across all levels and the bank read table in `doc/read_table.rst` |
