@@ -95,6 +95,19 @@ proc line { text } {
 line "level $::env(DESIGN_NAME), $stage, corner $skew_corner, parasitics $parasitics"
 line "registers on clk: $count, latency min [ps $low] mean [ps $mean] max [ps $high] ps, skew [ps [expr {$high - $low}]] ps"
 
+# insertion delay of the APB clock, for the integration notes
+if { [dict exists $latencies pclk] } {
+  set pclk_values {}
+  dict for {pin corners} [dict get $latencies pclk] {
+    lappend pclk_values [lindex [dict values $corners] 0]
+  }
+  set pclk_count [llength $pclk_values]
+  set pclk_low [tcl::mathfunc::min {*}$pclk_values]
+  set pclk_high [tcl::mathfunc::max {*}$pclk_values]
+  set pclk_mean [expr {[tcl::mathop::+ {*}$pclk_values] / $pclk_count}]
+  line "registers on pclk: $pclk_count, latency min [ps $pclk_low] mean [ps $pclk_mean] max [ps $pclk_high] ps, skew [ps [expr {$pclk_high - $pclk_low}]] ps"
+}
+
 # Macro clock pins: the lane's SRAMs, which hang on the tree early by design, and the
 # top's partitions. A partition's registers stay within 30 ps of the top's mean, and
 # within 15 ps at FF, as the plan's revised partition edge budget asks.
