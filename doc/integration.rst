@@ -6,19 +6,19 @@ Oxpecker-LFA comes to the chip as one hard block, ``oxpecker_lfa``, built in ASA
 own logic in the channels and port strips around them. The chip connects signals at the block's edges and
 power on its M9 straps, and routes nothing across it.
 
-The layout described here is run 024, in which every level was built again from an empty build folder
-(commit e78adeb, the top's post-route repair with commit e96abf3). Each table names the run that its
-figures come from. The block does not sign off yet. The packer passes, the lane is open on a locked goal
-that the sign-off command cannot measure, and the top fails on one class of path, ``eg_ready`` into the
-egress output registers, by 3.4 ps of setup at SS and 4.9 ps of hold at FF. The sections below say where
-that matters to the chip.
+The layout described here is run 027, one ``make signoff`` from a clean checkout of commit f45aa6c in an
+empty build folder, which is the 1.0 release. Each table names the run that its figures come from. The
+block is not signed off. The packer passes. The lane is open on a locked goal that the sign-off command
+cannot measure, and so the top's check of its levels is open too. Every timing check of the top's own
+sign-off passes, but flat timing across all levels finds one class of path, ``eg_ready`` into the egress
+output registers, 5.7 ps short of setup at SS. The sections below say where that matters to the chip.
 
 Outline and pins
 ----------------
 
-The block is 440.748 x 436.59 um (1.01:1, run 024). Its origin is the south-west corner, and all coordinates
+The block is 440.748 x 436.59 um (1.01:1, run 027). Its origin is the south-west corner, and all coordinates
 below are in the block's own frame. The partitions' lower-left corners are those of the floorplan in the
-Oxpecker-LFA design plan, section Floorplan, with which run 024 was built.
+Oxpecker-LFA design plan, section Floorplan, with which run 027 was built.
 
 .. list-table::
    :header-rows: 1
@@ -31,17 +31,17 @@ Oxpecker-LFA design plan, section Floorplan, with which run 024 was built.
      - Lower-left corner in the top (um)
    * - ``oxpecker_lfa``
      - 440.748 x 436.59
-     - 024
+     - 027
      - the block
      - (0, 0)
    * - ``lfa_lane``
      - 175.338 x 211.68
-     - 024
+     - 027
      - ``u_lane0`` R0, ``u_lane1`` MX, ``u_lane2`` MY, ``u_lane3`` R180
      - (15.07, 224.21), (15.07, 0.55), (250.40, 224.21), (250.40, 0.55)
    * - ``lfa_packer``
      - 36.072 x 120.96
-     - 024
+     - 027
      - ``u_packer`` R0
      - (202.37, 158.26)
 
@@ -112,7 +112,7 @@ edges in proportion to the top's flops north and south of the packer.
      - M5, M7
      - x 190.46 to 250.30
 
-The places are the spans of the pin shapes in the top's abstract of run 024, as ``make pin-sides`` lists
+The places are the spans of the pin shapes in the top's abstract of run 027, as ``make pin-sides`` lists
 them. The top's own chains 142 to 161 leave to the north and 162 to 165 (165 is the ``pclk`` chain) to the
 south. The abstract of the hand-off, not this table, is the reference for a single pin's place.
 
@@ -134,15 +134,15 @@ M7 alone over the packer.
      - Blocked in its abstract
    * - ``lfa_lane``
      - M1 to M5
-     - M5, 36 straps a rail (run 024)
+     - M5, 36 straps a rail (run 027)
      - M1 to M5, with the top's M6 and M7 above it
    * - ``lfa_packer``
      - M1 to M6
-     - M6, 27 straps a rail (run 024)
+     - M6, 27 straps a rail (run 027)
      - M1 to M6, with the top's M7 above it
    * - ``oxpecker_lfa``
      - M1 to M7
-     - M9 (run 024)
+     - M9 (run 027)
      - M1 to M9
 
 Power
@@ -152,7 +152,7 @@ The block has one supply pair, ``VDD`` and ``VSS``. Its pins are vertical M9 str
 every 5.2 um over the whole core, so the two rails' straps alternate 2.6 um apart. Below them an M8 mesh of
 the same pitch feeds M7 and M6 straps, which land on the lanes' M5 pins and the packer's M6 pins.
 
-Sign-off analysed the grid of run 024 with a 16 um square bump pad every 50 um in both directions on each
+Sign-off analysed the grid of run 027 with a 16 um square bump pad every 50 um in both directions on each
 rail, in the pattern below. Every pad lies at least 8 um inside the die and over three or four M9 straps of
 its own rail, and is fed at three points on each of those straps, on the pad's centre line and 0.8 um inside
 its north and south edges. The chip's bump map should keep this pattern, or the block's drop must be
@@ -175,7 +175,7 @@ analysed again.
      - x = 45 + 50i for i from 0 to 7, y = 20 + 50j for j from 0 to 8
      - 675
 
-On the sign-off workload at TT (0.7 V) the block drew 268.8 mW in run 024, so each rail carries 384 mA, about
+On the sign-off workload at TT (0.7 V) the block drew 268.8 mW in run 027, so each rail carries 384 mA, about
 5.3 mA a pad. Each lane draws 64.0 mW (91.4 mA a rail) and the packer 6.1 mW, which leaves about 6.7 mW for
 the top's own logic. The largest current in one grid segment is not recorded.
 
@@ -194,17 +194,17 @@ grid from the bumps down to the partitions' supply pins takes 2.0%, and each par
    * - ``oxpecker_lfa``
      - 2.0%
      - 0.77% on each rail (5.4 mV)
-     - 024
+     - 027
      - passes
    * - ``lfa_lane``
      - 1.0%
      - 0.34%
-     - 024
+     - 027
      - passes
    * - ``lfa_packer``
      - 1.0%
      - 0.18%
-     - 024
+     - 027
      - passes
 
 The drops at a lane therefore add up to at most 1.11% of the supply. Note that the top's analysis draws each
@@ -219,15 +219,17 @@ tree builder clocks the top's own registers, and the five partition clock pins a
 own, balanced against those registers on the mean of SS and FF. ``pclk`` enters on the same stretch of edge
 and reaches only the APB slave and its side of the two clock domain crossings.
 
-The top's registers see ``clk`` with a mean insertion delay of 473.0 ps at SS and 296.4 ps at FF, with 43.4 ps
-and 38.2 ps between the earliest and the latest register (``make clock-skew``, run 024, extracted
-parasitics). The insertion delay of ``pclk`` is not measured by any run. The hand-off Liberty view of the top
+The top's registers see ``clk`` with a mean insertion delay of 472.5 ps at SS and 296.0 ps at FF, with 43.2 ps
+and 39.3 ps between the earliest and the latest register. The 151 ``pclk`` registers see ``pclk`` with a
+mean insertion delay of 73.2 ps at SS and 43.0 ps at FF, within 4.1 ps and 4.5 ps of each other. These are
+``make clock-skew`` figures on run 027's final databases with extracted parasitics (the ``pclk`` line was
+added to the report after the run and read on the same databases). The hand-off Liberty view of the top
 carries the tree in its clock pin's ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which a
 chip-level tree builder can balance against.
 
 Inside the block the partitions' registers see the clock with the top's own. Each partition's register
 arrival is its clock pin's arrival plus the mean register latency that its own views give (lane 237.6 ps at
-SS and 152.1 ps at FF, packer 282.6 ps and 167.6 ps). ``make clock-skew`` in run 024 gives the offsets below,
+SS and 152.1 ps at FF, packer 282.6 ps and 167.6 ps). ``make clock-skew`` in run 027 gives the offsets below,
 against the top's mean and the plan's limits of 30 ps at SS and 15 ps at FF.
 
 .. list-table::
@@ -238,14 +240,14 @@ against the top's mean and the plan's limits of 30 ps at SS and 15 ps at FF.
      - Partitions from the top's mean (ps)
      - Status
    * - SS
-     - ``u_lane0`` +3.8, ``u_lane1`` +10.8, ``u_lane2`` +9.0, ``u_lane3`` -0.7, ``u_packer`` +14.4
+     - ``u_lane0`` +3.8, ``u_lane1`` +10.9, ``u_lane2`` +9.1, ``u_lane3`` -1.3, ``u_packer`` +14.3
      - passes
    * - FF
-     - ``u_lane0`` +5.9, ``u_lane1`` -0.2, ``u_lane2`` +10.2, ``u_lane3`` -5.0, ``u_packer`` -7.2
+     - ``u_lane0`` +5.9, ``u_lane1`` -0.1, ``u_lane2`` +10.1, ``u_lane3`` -5.6, ``u_packer`` -7.4
      - passes
 
-Flat timing across all levels (run 024) agrees: the registers on either side of every partition edge lie
-within 27.4 ps of each other at SS, and every path across a partition edge meets setup and hold.
+Flat timing across all levels (run 027) agrees: the registers on either side of every partition edge lie
+within 27.9 ps of each other at SS, and every path across a partition edge meets setup and hold.
 
 Port budgets
 ------------
@@ -258,9 +260,9 @@ port at the same time as the block's own registers, and any offset between the t
 The hand-off constraints give each port delay against the register nearest that mean at every corner.
 
 Of the 930.6 ps that the period leaves after setup uncertainty, the plan keeps about 500 ps inside the block
-for a matcher path and 306.6 ps for an egress path. Slack in the table is from flat timing of run 024 (every
+for a matcher path and 306.6 ps for an egress path. Slack in the table is from flat timing of run 027 (every
 level's netlist with the joined parasitics of the partition edges), setup at SS and hold at FF. Where the
-table says met, the top's sign-off of run 024 passed the item and flat timing does not split it out.
+table says met, the top's sign-off of run 027 passed the item and flat timing does not split it out.
 
 .. list-table::
    :header-rows: 1
@@ -276,14 +278,14 @@ table says met, the top's sign-off of run 024 passed the item and flat timing do
      - ``clk``
      - 432
      - 5,000
-     - +29.1 ps into the lanes, +81.0 ps out of them
-     - +5.4 ps into the lanes, +67.7 ps out of them
+     - +32.2 ps into the lanes, +89.8 ps out of them
+     - +6.3 ps into the lanes, +66.3 ps out of them
    * - egress
      - ``clk``
      - 624
      - 5,000
-     - -14.9 ps from ``eg_ready``, +116.1 ps at the outputs
-     - -3.5 ps from ``eg_ready``, +43.9 ps at the outputs
+     - -5.7 ps from ``eg_ready``, +118.6 ps at the outputs
+     - +10.8 ps from ``eg_ready``, +43.7 ps at the outputs
    * - APB
      - ``pclk``
      - 5,000
@@ -309,14 +311,16 @@ table says met, the top's sign-off of run 024 passed the item and flat timing do
      - not timed
      - not timed
 
-The ``eg_ready`` misses lie on 22 endpoints at SS and 2 at FF, all egress output registers. The top's own
-sign-off, which counts the budget from a register near the top's mean instead of the mean of every level,
-finds setup -3.4 ps on 6 of them and hold -4.9 ps on 2. The chip should treat ``eg_ready`` as short of its
-budget by those figures until the block is repaired. The output figures are the worst of the top's output
+The ``eg_ready`` misses lie on 12 egress output registers at SS (worst ``eg_data[117]``). Flat timing counts
+the budget from the register nearest the mean of every level's registers, which the lanes dominate and which
+sits about 8 ps later at SS than the mean of the top's own registers. The top's own sign-off counts from a
+register near the top's mean and meets the same paths (``eg_data[117]`` setup +2.5 ps at SS, and hold +8.4 ps at FF on
+``eg_data[199]``). The chip should treat ``eg_ready`` as 5.7 ps short of its setup budget at SS
+until the block is repaired, or give it an input delay of 618 ps. The output figures are the worst of the top's output
 ports.
 
 The registers at the ports must also sit close to the mean, because the budgets assume it. Sign-off allows
-48.0 ps, and the port registers of run 024 pass it (sign-off's ``port_skew_ns`` figure is 25.8 ps).
+48.0 ps, and the port registers of run 027 pass it (sign-off's ``port_skew_ns`` figure is 25.8 ps).
 
 The shipped constraints carry these timing exceptions in both modes, with the reasons that the block's own
 constraints give.
@@ -403,15 +407,13 @@ shift, as the Oxpecker-LFA interface specification explains in its section Scan.
      - north or south
 
 Each lane has 32 chains of 238 or 239 flops (7,617 flops), the packer 14 chains of 242 or 243 (3,395), and the
-top 24 chains of 150 to 254 (5,670), so a full load takes 254 shift cycles (run 024, from the chain lists
-that the flow writes). In run 024 a flush passed through all 166 chains of the final netlists in 318 shift
+top 24 chains of 150 to 254 (5,670), so a full load takes 254 shift cycles (run 027, from the chain lists
+that the flow writes). In run 027 a flush passed through all 166 chains of the final netlists in 318 shift
 cycles (``make scan-flush``).
 
-The scan ports have 5 ns outside the block in shift mode, as the table of port budgets shows. In run 024 the
-top's sign-off met setup at every scan port in shift mode, and its only hold miss in that mode is the
-``eg_ready`` window of the functional mode (-4.9 ps at FF on two egress output registers), which shift mode
-times the same way. Flat timing in shift mode met setup with 341.9 ps to spare at SS and missed hold at FF
-only on those same two registers (-3.5 ps).
+The scan ports have 5 ns outside the block in shift mode, as the table of port budgets shows. In run 027 the
+top's sign-off met setup and hold in shift mode at every corner. Flat timing in shift mode met setup with
+344.9 ps to spare at SS and hold with 6.3 ps at FF.
 
 Scan enable
 ~~~~~~~~~~~
@@ -432,8 +434,8 @@ insertion delay after the edge at the pin. A tester at 100 MHz that moves ``scan
 clock edges leaves about 5 ns on each side, well beyond both. Hold on the ``pclk`` registers is not timed by
 the flow, so the margin after a ``pclk`` edge rests on those 5 ns alone.
 
-``make handoff-scan-enable`` times the tree flat on the final netlists and parasitics of run 024. It reaches
-40,211 pins with a delay of 82.2 to 812.0 ps at SS and 43.7 to 521.6 ps at FF after a change at the pin, and
+``make handoff-scan-enable`` times the tree flat on the final netlists and parasitics of run 027. It reaches
+40,211 pins with a delay of 82.3 to 812.2 ps at SS and 44.1 to 522.1 ps at FF after a change at the pin, and
 gives these windows around a capture edge at the block's clock pin, in which ``scan_en`` must not change.
 
 .. list-table::
@@ -446,20 +448,20 @@ gives these windows around a capture edge at the block's clock pin, in which ``s
      - Still after the edge
    * - SS
      - ``clk``
-     - 459.3 ps
-     - 374.3 ps
+     - 459.9 ps
+     - 375.0 ps
    * - SS
      - ``pclk``
-     - 351.0 ps
+     - 352.5 ps
      - 0.0 ps
    * - FF
      - ``clk``
-     - 312.7 ps
-     - 237.8 ps
+     - 313.5 ps
+     - 239.3 ps
    * - FF
      - ``pclk``
      - 212.2 ps
-     - 8.4 ps
+     - 7.9 ps
 
 A tester at 100 MHz that moves ``scan_en`` halfway between two clock edges keeps it still for about 5 ns on
 each side, far beyond every window.
@@ -469,7 +471,7 @@ Hand-off views
 
 ``make handoff`` collects the views of each level from its final results into ``build/handoff/LEVEL/``, writes
 the constraints of both modes, and fails if a view is missing, empty or of another design. It takes the final
-database that ``build/`` holds for each level, so it must run after the last build of every level. In run 024
+database that ``build/`` holds for each level, so it must run after the last build of every level. In run 027
 it wrote nine views for each level and passed its own checks.
 
 .. list-table::

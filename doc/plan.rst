@@ -497,8 +497,8 @@ half of the channel's, none of which the run used, and keeps that 20% for the cl
 Each partition is to be held to its own 336 ps at its ports, and the top's tree must bring every
 partition's registers within 15 ps of its own mean at FF as well as at SS. The partitions' constraints and
 sign-off configurations carry the revised version (623.7 ps outside every edge port) since run 017. In run
-024 every path across a partition edge met setup and hold in flat timing, and the registers on either side
-of each edge lay within 27.4 ps at SS.
+027 every path across a partition edge met setup and hold in flat timing, and the registers on either side
+of each edge lay within 27.9 ps at SS.
 
 RTL freeze
 ----------

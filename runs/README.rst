@@ -433,3 +433,39 @@ OpenROAD's design area (cells and macros over the core).
      - 0
      - not run
      - not run
+   * - 027
+     - lfa_lane
+     - one ``make signoff`` from a clean checkout of f45aa6c, bit for bit as run 024; sign-off OPEN on the aspect goal, FAIL with ``--release``
+     - +11.5 (SRAM write data, estimate)
+     - 0
+     - +10.6 (FF)
+     - 0
+     - 0
+     - 19,877
+   * - 027
+     - lfa_packer
+     - the same run, bit for bit as run 024; sign-off PASS, also with ``--release``
+     - +33.2
+     - 0
+     - +6.6 (FF)
+     - 0
+     - 0
+     - 2,353
+   * - 027
+     - oxpecker_lfa
+     - the same run, detailed route as run 024, repair as run 026 d (89 delay cells); sign-off FAIL with ``--release`` on levels and the aspect goal, every other check passes
+     - +2.5 (``eg_ready`` into ``eg_data[117]``)
+     - 0
+     - +8.4 (FF, ``eg_ready`` into ``eg_data[199]``)
+     - 0
+     - 0
+     - 156,660
+   * - 027
+     - all, flat
+     - flat timing and own checks on run 027; every own check but flat timing passes, every edge within 27.9 ps
+     - -5.7 (``eg_ready`` into output registers)
+     - -0.041
+     - +6.3 (FF)
+     - not run
+     - not run
+     - not run

@@ -38,16 +38,16 @@ oxpecker_lfa,bench_egress_bytes_per_cycle,19.68
 oxpecker_lfa,bench_raw_bytes_per_cycle,26.97
 oxpecker_lfa,bench_window_end_ns,3330.7
 oxpecker_lfa,bench_window_start_ns,722.4
-oxpecker_lfa,cell_area_um2,3560.76
+oxpecker_lfa,cell_area_um2,3562.52
 oxpecker_lfa,core_area_um2,191480
 oxpecker_lfa,die_area_um2,192426
 oxpecker_lfa,excepted_endpoints,312
 oxpecker_lfa,exceptions,14
-oxpecker_lfa,hold_slack_ns,-0.004875
+oxpecker_lfa,hold_slack_ns,0.008439
 oxpecker_lfa,max_delays_ns,0.9596
 oxpecker_lfa,period_ns,0.9596
-oxpecker_lfa,power_mw,268.806
-oxpecker_lfa,setup_slack_ns,-0.003353
+oxpecker_lfa,power_mw,268.805
+oxpecker_lfa,setup_slack_ns,0.002507
 oxpecker_lfa,synth_cells,16379
 oxpecker_lfa,timed_endpoints,27626
-oxpecker_lfa,wire_length_um,249003
+oxpecker_lfa,wire_length_um,248978

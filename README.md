@@ -8,44 +8,70 @@ partitions with eight `fakeram7_64x256` SRAMs each, one `lfa_packer` partition a
 
 ![Routed top level, with the four lanes and the packer as their abstracts](doc/images/oxpecker_lfa.png)
 
-The design is **not signed off**. Run 024 built every level again from an empty build folder. The packer
-gives SIGNOFF PASS. The lane gives SIGNOFF OPEN on its locked aspect goal alone, whose formula names a figure
-that the sign-off command does not measure. The top gave SIGNOFF FAIL in run 024 on one class of path,
-`eg_ready` into the egress output registers (setup -3.4 ps at SS, hold -4.9 ps at FF). Run 026 changed the
-top's post-route repair (this commit): on run 024's route its sign-off `slack` check found no
-failing endpoint, but that sign-off run gave no verdict, and flat timing and the own checks were not run
-on it (`runs/026_eg_ready_repair.rst`). Each open item stands in `signoff/pending` with its figure and cause
-(see Status).
+The design is **not signed off**. Release 1.0 is commit f45aa6c, built in run 027 by one `make signoff` from
+a clean checkout in an empty build folder. The packer gives SIGNOFF PASS. The lane gives SIGNOFF OPEN on its
+locked aspect goal alone, whose formula names a figure that the sign-off command does not measure, and so
+the top's check of its levels stays open too. Every other check of the top passes, its setup and hold
+included. Flat timing across all levels misses setup by 5.7 ps at SS on `eg_ready` into the egress output
+registers. Each open item stands in `signoff/pending` with its figure and cause (see Release 1.0 and Status).
 
 ## Targets and results
 
-Figures come from run 024 (`runs/024_clean_build.rst`) unless a row names another run: every level built
-from commit e78adeb in an empty build folder, the top's post-route repair run again with commit e96abf3,
-the sign-off runs `signoff run signoff/NAME.toml`, and `make own-checks` and `make flat-timing` on the same
-databases. SRAM paths rest on the SRAM's typical-only Liberty and are estimates.
+Figures come from run 027 (`runs/027_clean_signoff.rst`): every level built from commit f45aa6c in an empty
+build folder by one `make signoff`, the sign-off runs `signoff run signoff/NAME.toml` in it, and
+`make own-checks` and `make flat-timing` on the same databases. SRAM paths rest on the SRAM's typical-only
+Liberty and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| raw bytes per cycle, sustained workload | at least 24 | 26.97 | bench `+test=workload`, figure `bench_raw_bytes_per_cycle`, run 024 |
+| raw bytes per cycle, sustained workload | at least 24 | 26.97 | bench `+test=workload`, figure `bench_raw_bytes_per_cycle`, run 027 |
 | raw bytes per cycle, 4100-byte frames of 6-byte sequences | 24 | 24.22 | bench `+test=short_frames` (printed, not checked: its window is about 600 cycles) |
-| line and branch coverage | 90% (from RTL freeze) | 100% and 100% at every level | sign-off `coverage`, run 024 |
-| testbench runs | all pass | all pass at every level | sign-off `bench`, run 024 |
-| mutants caught (all, control), lane / packer / top | 26 of 30, 14 of 20 | 93.3%, 90% / 93.3%, 100% / 28 of 30, 18 of 20 | sign-off `mutants`, run 024 |
-| setup slack at SS, lane / packer / top (959.6 ps, OCV and uncertainty in) | at least 0 | +11.5 (SRAM write data, estimate) / +33.2 / -3.4 ps (6 endpoints from `eg_ready`) | run 024 |
-| hold slack at FF, lane / packer / top | at least 0 | +10.6 / +6.6 / -4.9 ps (2 endpoints from `eg_ready`) | run 024 |
-| slew at SS, lane / packer / top | at most 320 ps | pass at every level | run 024 |
-| flat timing, func at SS and FF, shift | clean | fails on `eg_ready` alone: setup -14.9 ps at SS on 22 endpoints, hold -3.5 ps at FF on 2 (timed from the mean of all levels' registers); every path inside a level and across a partition edge met; registers on each partition edge within 27.4 ps at SS | `make flat-timing`, run 024 |
-| clock skew across partition edges (plan: 30 ps at SS, 15 ps at FF) | within | SS -0.7 to +14.4 ps, FF -7.2 to +10.2 ps from the top's mean | `make clock-skew`, run 024 |
-| bank read latency, all 32 macros | 7 cycles, equal | 7 cycles for every macro | run 024, `doc/read_table.rst` |
-| static IR drop, lane / packer / top | 1.0% / 1.0% / 2.0% | 0.34% / 0.18% / 0.77% | run 024 |
-| router DRC markers, lane / packer / top | 0 | 0 / 0 / 0 | run 024 |
-| utilization at floorplan, lane / packer | 53% / 52% | 53.2% / 52.05% | `make reports`, run 024 |
-| SLVT share per level | at most 25% | 0% at every level | `make reports`, run 024 |
-| outline (die area), lane / packer / top | goals 37,900 / 4,410 / 196,300 um2 | 37,116 / 4,363 / 192,426 um2 | run 024 |
-| top aspect ratio | at most 1.3:1 | 1.01:1 (440.75 x 436.59 um) | run 024 |
-| synthesized cells, lane / packer / top own | 21,000 / 23,000 / 10,000 (estimates) | 46,287 / 11,734 / 16,379 | sign-off `size` figures, run 024 |
-| scan chains, flushed through every chain | at most 300 flops | 166 chains, pass (318 shifts) | `make scan-flush`, run 024 |
-| no control output unknown after reset | required | pass | `make xcheck`, run 024 |
+| line and branch coverage | 90% (from RTL freeze) | 100% and 100% at every level | sign-off `coverage`, run 027 |
+| testbench runs | all pass | all pass at every level | sign-off `bench`, run 027 |
+| mutants caught (all, control), lane / packer / top | 26 of 30, 14 of 20 | 93.3%, 90% / 93.3%, 100% / 28 of 30, 18 of 20 | sign-off `mutants`, run 027 |
+| setup slack at SS, lane / packer / top (959.6 ps, OCV and uncertainty in) | at least 0 | +11.5 (SRAM write data, estimate) / +33.2 / +2.5 ps (`eg_ready` into `eg_data[117]`) | run 027 |
+| hold slack at FF, lane / packer / top | at least 0 | +10.6 / +6.6 / +8.4 ps (`eg_ready` into `eg_data[199]`) | run 027 |
+| slew at SS, lane / packer / top | at most 320 ps | pass at every level | run 027 |
+| flat timing, func at SS and FF, shift | clean | fails on `eg_ready` alone: setup -5.7 ps at SS on 12 endpoints (timed from the mean of all levels' registers); hold met (+6.3 ps at FF); every path inside a level and across a partition edge met; registers on each partition edge within 27.9 ps at SS | `make flat-timing`, run 027 |
+| clock skew across partition edges (plan: 30 ps at SS, 15 ps at FF) | within | SS -1.3 to +14.3 ps, FF -7.4 to +10.1 ps from the top's mean | `make clock-skew`, run 027 |
+| bank read latency, all 32 macros | 7 cycles, equal | 7 cycles for every macro | run 027, `doc/read_table.rst` |
+| static IR drop, lane / packer / top | 1.0% / 1.0% / 2.0% | 0.34% / 0.18% / 0.77% | run 027 |
+| router DRC markers, lane / packer / top | 0 | 0 / 0 / 0 | run 027 |
+| utilization at floorplan, lane / packer | 53% / 52% | 53.2% / 52.05% | `make reports`, run 027 |
+| SLVT share per level | at most 25% | 0% at every level | `make reports`, run 027 |
+| outline (die area), lane / packer / top | goals 37,900 / 4,410 / 196,300 um2 | 37,116 / 4,363 / 192,426 um2 | run 027 |
+| top aspect ratio | at most 1.3:1 | 1.01:1 (440.75 x 436.59 um) | run 027 |
+| synthesized cells, lane / packer / top own | 21,000 / 23,000 / 10,000 (estimates) | 46,287 / 11,734 / 16,379 | sign-off `size` figures, run 027 |
+| scan chains, flushed through every chain | at most 300 flops | 166 chains, pass (318 shifts) | `make scan-flush`, run 027 |
+| no control output unknown after reset | required | pass | `make xcheck`, run 027 |
+
+## Release 1.0
+
+Release 1.0 is commit f45aa6c, tagged `v1.0`. This note and run 027's records came after it, in commits
+that change no file the build reads (the clock skew report gained a `pclk` line, read on the same
+databases). The release contains the
+RTL and testbench, the constraints of both modes, the flow of every level with its post-route repair, the
+sign-off configurations, the integration notes (`doc/integration.rst`) and the bank read table
+(`doc/read_table.rst`). The hand-off views are built from it by `make handoff` and are not committed.
+
+Run 027 ran `make signoff` once in a fresh clone of f45aa6c with an empty build folder, then
+`signoff run --release` on each level in the same folder.
+
+| level | `make signoff` | `signoff run --release` |
+|---|---|---|
+| `lfa_lane` | SIGNOFF OPEN (goals: `lane_aspect`) | SIGNOFF FAIL (the same open goal; with `--release` an open item fails) |
+| `lfa_packer` | SIGNOFF PASS | SIGNOFF PASS |
+| `oxpecker_lfa` | SIGNOFF OPEN (levels, goals: `top_aspect`); every other check passes | SIGNOFF FAIL (the same two open items) |
+| own checks | scan flush, four-state, utilization, SLVT, floorplan and clock skew pass; flat timing fails (setup -5.7 ps at SS) | |
+
+Open at release, each a row of `signoff/pending`:
+
+| item | figure | cause |
+|---|---|---|
+| `lfa_lane:goals:lane_aspect` | 0.83 measured against 0.5 to 2.0 | the locked goal divides `width_um` by `height_um`, which no run measures |
+| `oxpecker_lfa:goals:top_aspect` | 1.01 measured against 1/1.3 to 1.3 | the same formula |
+| `oxpecker_lfa:levels:*` | lane OPEN | follows from the lane's goal |
+| `flat_timing` | setup -5.7 ps at SS, 12 endpoints from `eg_ready` | flat timing counts the port budget from the mean of every level's registers, about 8 ps later at SS than the top's own mean |
 
 ## Status
 
@@ -57,31 +83,28 @@ enables, which keep `eg_ready` off the skid word (commit 12d7425, run 022). The 
 (`doc/design_review.rst`, U1 to U6, the last change proved equivalent at the module's outputs by
 k-induction). The bench, coverage, mutants and four-state check were run again on each. Every level is
 placed, clocked, routed with no marker and streamed to GDS, with its LEF, one Liberty view and one register
-latency per corner. The lane's SRAM write-data setup closed in run 023 (+11.5 ps, four threshold-voltage
-swaps that kept its route), and run 024 reproduced it exactly. Closed in run 024: the clock balance between
-the partitions and the top (`make clock-skew` passes at SS and FF, and flat timing finds the registers on
-every partition edge within 27.4 ps), flat timing of every path inside a level and across a partition edge,
-and the scan flush, four-state, utilization, SLVT and floorplan checks on the final layouts. The packer
-passes sign-off on its rebuilt database.
+latency per corner. One `make signoff` from a clean checkout has run through (run 027), and it rebuilt the
+lane and the packer bit for bit as run 024 had. Closed in runs 023 to 027: the lane's SRAM write-data setup
+(+11.5 ps), the clock balance between the partitions and the top, flat timing of every path inside a level
+and across a partition edge, the top's own setup and hold (the `eg_ready` window, closed in the top's
+sign-off by the repair of run 026), and the scan flush, four-state, utilization, SLVT and floorplan checks
+on the final layouts. The packer passes sign-off.
 
 Open, each listed in `signoff/pending`:
 
-- The `eg_ready` window (run 024: setup -3.4 ps at SS, hold -4.9 ps at FF at the top, and flat timing
-  setup -14.9 ps, hold -3.5 ps). Run 026 found why the repair saw it met (it read its constraints before the
-  parasitics and so timed the port from another reference register), and mends hold at the gate input that
-  only the short path takes. Its best attempt (d) left the top's worst `eg_ready` setup at +2.5 ps at SS in
-  a per-corner session and sign-off's `slack` check with nothing failing, but that sign-off run was killed
-  before its verdict, and flat timing still shows run 024's figures. The next run is one `make signoff`
-  from a clean checkout.
+- The `eg_ready` window in flat timing: setup -5.7 ps at SS on 12 egress output registers (run 027). The
+  top's own sign-off meets these paths, because it counts the budget from the mean of the top's registers,
+  while flat timing counts it from the mean of every level's registers, about 8 ps later at SS. Runs 022,
+  024 and 026 tried the load enables, hold mends at the gate input that only the short path takes, delay
+  cells on the egress clock branch and pads ahead of it; none closed the flat figure without losing hold.
 - The locked goals on the lane's and the top's aspect divide `width_um` by `height_um`, figures that the
   sign-off command does not measure, so both goals end in error. The measured ratios are within them. The
   lane's run is OPEN on this goal alone, and so the top's levels check stays open too.
-- `make signoff` from an empty build folder stopped in the top's post-route repair (`GRT-0703`, the first
-  run in which the repair took clock pads out). The repair was fixed (commit e96abf3) and the rest ran
-  target by target on the same checkout, so no single `make signoff` has yet run through.
 - Four top-level mutants survive (4, 11, 91, 96). Each was shown equivalent at the top's ports by
   simulating it by hand with probes; no port-level test can reach them.
-- The 1.0 release is not made, because the top fails sign-off.
+- In run 027 the top's sign-off inside `make signoff` was killed by the kernel for lack of memory, because
+  its `--release` run had been started beside it. It was run again alone on the same databases
+  (`runs/027_clean_signoff.rst`).
 
 ## Using it
 
@@ -93,8 +116,8 @@ project's sign-off. Python packages are in `model/requirements.txt`.
 |---|---|
 | `make ci` | the test command (`.ci/run` installs the Python packages and calls it): model tests, lock, design, bench, coverage and mutants at every level, the lane through detailed placement with the floorplan and scan check, signoff's early checks on the placed partitions and the synthesized top, and the four-state reset check, side by side under `make -k -j8`; about 17 to 24 minutes on 15 cores |
 | `make place` | all three levels through detailed placement, with the partitions' placed views for the top |
-| `make views` | both partitions to GDS and views, then the top on those views to GDS and views (about 3.5 hours on 15 cores, run 024) |
-| `make signoff` | `make views`, `signoff run` on each partition beside the top's build and on the top after it, the project's own checks and flat timing (about 4.5 hours) |
+| `make views` | both partitions to GDS and views, then the top on those views to GDS and views (about 3.6 hours on 15 cores, run 027) |
+| `make signoff` | `make views`, `signoff run` on each partition beside the top's build and on the top after it, the project's own checks and flat timing (about 5 hours on 15 cores, run 027) |
 | `make LEVEL-route`, `LEVEL-gds`, `LEVEL-views` | one level up to that stage |
 | `make LEVEL-eco`, `LEVEL-eco-again`, `LEVEL-trim-again` | the post-route repair on the detailed route, or again from the kept route, and the top's per-corner threshold-voltage trim after it; the levels in `ECO_LEVELS` (by default the lane, for threshold-voltage swaps that keep its route, and the top, where it also sets the partitions' clock offsets and mends short hold endpoints) include it in `LEVEL-route` and everything after it |
 | `make handoff` | the hand-off views of every level into `build/handoff/` (see `doc/integration.rst`) |
