@@ -32,6 +32,6 @@ max = 37900
 
 [[goal]]
 figure = "lane_aspect"
-value = "width_um / height_um"
+value = "die_width_um / die_height_um"
 min = 0.5
 max = 2.0

@@ -69,6 +69,6 @@ max = 196300
 
 [[goal]]
 figure = "top_aspect"
-value = "width_um / height_um"
+value = "die_width_um / die_height_um"
 min = 0.7692
 max = 1.3
