@@ -16,7 +16,7 @@ orfs = $(MAKE) -j1 -C $(FLOW_HOME) --no-print-directory \
 results = $(BUILD_DIR)/$(1)/results/asap7/$(1)/base
 
 .PHONY: all place abstracts check-floorplan clean cts route gds views partition-views top-inputs images signoff \
-	clock-skew signoff-partitions $(addprefix signoff-,$(LEVELS)) \
+	clock-skew egress-window signoff-partitions $(addprefix signoff-,$(LEVELS)) \
 	$(addsuffix -synth,$(LEVELS)) $(addsuffix -floorplan,$(LEVELS)) $(addsuffix -place,$(LEVELS)) \
 	$(addsuffix -check,$(LEVELS)) $(addsuffix -abstract,$(PARTITIONS)) $(addprefix clean-,$(LEVELS)) \
 	$(foreach stage,cts grt drt eco eco-again trim-again route gds views image,$(addsuffix -$(stage),$(LEVELS)))
@@ -229,13 +229,21 @@ clock-skew:
 	  done; \
 	done
 
+# delays from eg_ready to its registers and from the egress registers to eg_*, at SS and FF
+WINDOW_STAGE ?= 3_place
+egress-window:
+	for corner in slow fast; do \
+	  $(call orfs,$(TOP)) CORNERS=$$corner WINDOW_STAGE=$(WINDOW_STAGE) RUN_SCRIPT=$(CURDIR)/flow/reports/egress_window.tcl \
+	    RUN_LOG_NAME_STEM=egress_window_$$corner run || exit 1; \
+	done
+
 $(addprefix clean-,$(LEVELS)): clean-%:
 	rm -rf $(BUILD_DIR)/$*
 
 clean: $(addprefix clean-,$(LEVELS))
 
 # the project's own checks on the placed databases
-.PHONY: own-checks scan-flush xcheck reports
+.PHONY: own-checks scan-flush xcheck egress-equivalence reports
 
 own-checks: scan-flush xcheck reports check-floorplan clock-skew
 
@@ -257,6 +265,10 @@ scan-flush:
 
 xcheck:
 	tests/xcheck/run.sh
+
+# the egress against its frozen copy of release 1.0, at its ports
+egress-equivalence:
+	$(PYTHON) tests/equivalence/egress_equivalence.py --work $(BUILD_DIR)/egress_equivalence
 
 reports:
 	$(foreach level,$(PARTITIONS),$(PYTHON) flow/reports/utilization.py $(level) \
@@ -303,7 +315,7 @@ CI_PACKER_JOBS ?= 3
 .PHONY: ci ci-model ci-function ci-lane ci-packer ci-views ci-early $(addprefix ci-function-,$(LEVELS)) \
 	$(addprefix ci-early-,$(LEVELS))
 
-ci: ci-model xcheck ci-function ci-early
+ci: ci-model xcheck egress-equivalence ci-function ci-early
 
 ci-model:
 	$(PYTHON) -m pytest -q model
