@@ -469,3 +469,21 @@ OpenROAD's design area (cells and macros over the core).
      - not run
      - not run
      - not run
+   * - 028
+     - lfa_lane
+     - sign-off again on run 027's database with the corrected aspect goal, ``--record``; SIGNOFF PASS
+     - +11.5 (SRAM write data, estimate)
+     - 0
+     - +10.6 (FF)
+     - 0
+     - 0
+     - 19,877
+   * - 028
+     - oxpecker_lfa
+     - sign-off again on run 027's database with the corrected aspect goal, ``--record``; SIGNOFF PASS
+     - +2.5 (``eg_ready`` into ``eg_data[117]``)
+     - 0
+     - +8.4 (FF, ``eg_ready`` into ``eg_data[199]``)
+     - 0
+     - 0
+     - 156,660

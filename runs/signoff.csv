@@ -10,6 +10,7 @@ lfa_lane,die_area_um2,37115.5
 lfa_lane,excepted_endpoints,0
 lfa_lane,exceptions,2
 lfa_lane,hold_slack_ns,0.010562
+lfa_lane,lane_aspect,0.828316
 lfa_lane,period_ns,0.9596
 lfa_lane,power_mw,63.9882
 lfa_lane,setup_slack_ns,0.011496
@@ -50,4 +51,5 @@ oxpecker_lfa,power_mw,268.805
 oxpecker_lfa,setup_slack_ns,0.002507
 oxpecker_lfa,synth_cells,16379
 oxpecker_lfa,timed_endpoints,27626
+oxpecker_lfa,top_aspect,1.00952
 oxpecker_lfa,wire_length_um,248978
