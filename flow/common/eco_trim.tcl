@@ -42,7 +42,7 @@ proc ::short_endpoints { } {
   foreach path_end [find_timing_paths -path_delay $::kind -group_path_count 10000 -endpoint_path_count 1 \
                       -slack_max $::margin] {
     set pin [get_property $path_end endpoint]
-    if { [get_cells -quiet -of_objects $pin] ne "" } {
+    if { [get_ports -quiet [get_full_name $pin]] eq "" && [get_cells -quiet -of_objects $pin] ne "" } {
       lappend names [get_full_name $pin]
     }
   }
