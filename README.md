@@ -9,11 +9,11 @@ partitions with eight `fakeram7_64x256` SRAMs each, one `lfa_packer` partition a
 ![Routed top level, with the four lanes and the packer as their abstracts](doc/images/oxpecker_lfa.png)
 
 The design is **not signed off**. Release 1.0 is commit f45aa6c, built in run 027 by one `make signoff` from
-a clean checkout in an empty build folder. The packer gives SIGNOFF PASS. The lane gives SIGNOFF OPEN on its
-locked aspect goal alone, whose formula names a figure that the sign-off command does not measure, and so
-the top's check of its levels stays open too. Every other check of the top passes, its setup and hold
-included. Flat timing across all levels misses setup by 5.7 ps at SS on `eg_ready` into the egress output
-registers. Each open item stands in `signoff/pending` with its figure and cause (see Release 1.0 and Status).
+a clean checkout in an empty build folder. With the specification's corrected aspect goals, the sign-off of
+its databases gives SIGNOFF PASS at every level (run 028: lane and top again with the new limits, packer from
+run 027). Flat timing across all levels, one of the project's own checks, misses setup by 5.7 ps at SS on
+`eg_ready` into the egress output registers, and that is the one open item in `signoff/pending`. Run 029
+rebuilds the egress output stage at that cause (see Status).
 
 ## Targets and results
 
