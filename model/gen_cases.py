@@ -356,6 +356,24 @@ def write_meets_read():
     return frames, 0, 0
 
 
+def full_lane():
+    """Lane 0 holds four blocks while its encoder stops with a long literal run loaded but not yet sent.
+
+    The bench holds the egress from the start, so the packer stops inside lane 0's first block, and the
+    lane keeps it and the 1-byte blocks of its next turn until it holds four. The end of a later 1-byte block
+    then waits in the encoder's chunk register, and two more chunks fill the stages behind it. The last
+    block starts with a short match, and its 3841-literal sequence is loaded as that match is sent. The
+    token and run bytes of that sequence need a chunk of their own, and they wait until the egress runs
+    again, while the sequence behind it, which copies only 3 literals, waits at the head of the decoded
+    queue.
+    """
+    rng = new_rng(1013)
+    first = [literal_block(rng.randbytes(BLOCK_BYTES)) for _ in range(NUM_LANES)]
+    tiny = [literal_block(rng.randbytes(1)) for _ in range(5)]
+    long_run = designed_block(rng, [(1, 4, 1), (3841, 200, 7), (3, 20, 1)], BLOCK_BYTES)
+    return [first, tiny[:3], tiny[3:] + [long_run]], 0, 0
+
+
 def after_reset():
     rng = new_rng(1008)
     return [split_frame(rng, 3 * BLOCK_BYTES + 12), split_frame(rng, 600)], 0x11, 0x0F1E2D3C
@@ -374,13 +392,14 @@ CASES = {
     "after_reset": after_reset,
     "beat_counts": beat_counts,
     "write_meets_read": write_meets_read,
+    "full_lane": full_lane,
 }
 
 # cases that set STATUS bits
 ERROR_CASES = ("violations", "lane_errors", "beat_counts")
 
 # cases that the bench plays right after another one in the same run, without a reset between them
-FOLLOWS = {"beat_counts": "short_frames", "write_meets_read": "beat_counts"}
+FOLLOWS = {"beat_counts": "short_frames", "write_meets_read": "beat_counts", "full_lane": "write_meets_read"}
 
 
 def played_before(name):

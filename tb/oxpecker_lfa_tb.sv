@@ -1075,7 +1075,8 @@ module oxpecker_lfa_tb;
   // than the lane keeps, and then with write_meets_read, where the packer reads a long block of lane 0 while
   // the lane writes the rows of the next one. Every port of write_meets_read runs at full rate but for a few
   // gaps on lane 0's raw stream. These let its hash catch up now and then, so that a short last row can
-  // follow a row that waits for a read.
+  // follow a row that waits for a read. It ends with full_lane, during whose first 1,500 cycles eg_ready is
+  // held low, so that lane 0 fills up with blocks and its encoder stops with a long literal run loaded.
   task automatic short_frames_run();
     int frames_so_far;
 
@@ -1091,6 +1092,10 @@ module oxpecker_lfa_tb;
     set_stalls(0, 0, 0, 0, 0, 0);
     u_matcher0.set_stalls(seed, 0, 5, 0, 0, 0, 0, 0);
     follow_run("write_meets_read", frames_so_far);
+
+    u_matcher0.set_stalls(seed, 0, 0, 0, 0, 0, 0, 0);
+    ready_hold_low = 1500;
+    follow_run("full_lane", frames_so_far);
   endtask
 
   // test selection
