@@ -16,6 +16,11 @@ MUTANTS = {
          "    release_first <= (row_issue && op_last_row) ? op_lane_select : '0;\n"
          "  end\n"),
     ]),
+    # cmd_kind loads in every cycle, with or without a command
+    "cmd_kind": ("rtl/lfa_sequencer.sv", "lfa_sequencer_mutant.sv", [
+        ("      if (issue) begin\n        cmd_kind <= issue_end ? CMD_END : (issue_header ? CMD_HEADER : CMD_BLOCK);\n",
+         "      cmd_kind <= issue_end ? CMD_END : (issue_header ? CMD_HEADER : CMD_BLOCK);\n      if (issue) begin\n"),
+    ]),
 }
 
 

@@ -27,9 +27,8 @@ if [ -n "$patch_file" ]; then
   patch_file=$(cd "$(dirname "$patch_file")" && pwd)/$(basename "$patch_file")
   (cd "$work/src" && patch -p3 --batch --quiet < "$patch_file") || fail "$patch_file does not apply"
 fi
-cp "$root"/rtl/lfa_pkg.sv "$root"/rtl/lfa_clock_gate.sv "$root"/rtl/lfa_pack_sched.sv "$work/src/" \
-  || fail "cannot copy the RTL"
-python3 "$root/tests/formal/mutants.py" "$proof" "$root" "$work/src" || fail "no mutated copy"
+cp "$root"/rtl/*.sv "$work/src/" || fail "cannot copy the RTL"
+python3 "$work/src/mutants.py" "$proof" "$root" "$work/src" || fail "no mutated copy"
 
 # proof
 (cd "$work/src" && timeout 1800 sby -f -d "$work/sby" "$proof.sby" > "$work/sby.log" 2>&1)
