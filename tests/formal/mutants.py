@@ -21,11 +21,15 @@ MUTANTS = {
         ("      if (issue) begin\n        cmd_kind <= issue_end ? CMD_END : (issue_header ? CMD_HEADER : CMD_BLOCK);\n",
          "      cmd_kind <= issue_end ? CMD_END : (issue_header ? CMD_HEADER : CMD_BLOCK);\n      if (issue) begin\n"),
     ]),
+    # no mutated RTL: the wrapper gives lane 2's read data other values between reads
+    "read_clear": None,
 }
 
 
 def main():
     proof, root, out = sys.argv[1], Path(sys.argv[2]), Path(sys.argv[3])
+    if MUTANTS[proof] is None:
+        return 0
     source, copy, edits = MUTANTS[proof]
     text = (root / source).read_text()
     for old, new in edits:
