@@ -100,8 +100,13 @@ Open, each listed in `signoff/pending`:
 - The locked goals on the lane's and the top's aspect divide `width_um` by `height_um`, figures that the
   sign-off command does not measure, so both goals end in error. The measured ratios are within them. The
   lane's run is OPEN on this goal alone, and so the top's levels check stays open too.
-- Four top-level mutants survive (4, 11, 91, 96). Each was shown equivalent at the top's ports by
-  simulating it by hand with probes; no port-level test can reach them.
+- Mutant survivors that no port-level test can catch: lane 12, 16 and 109, packer 18 and 21, and top 4, 11,
+  91 and 96 (lane mutant 99 is caught by the `full_lane` case). `make formal` proves 21, 91 and 96 equivalent
+  at the outputs of the logic they sit in (`tests/formal/README.rst`). The others are not proved. Mutants 4
+  and 12 leave stale bytes after a block's last byte in its last encoded row, which the funnel overwrites
+  with the checksum word. Mutants 16 and 109 write bytes after a chunk's end, which the next chunk or the
+  row's byte mask covers. Mutants 11 and 18 drop the packer's own wait for a new descriptor, which the
+  sequencer has already seen through as many registers before it sends the BLOCK command.
 - In run 027 the top's sign-off inside `make signoff` was killed by the kernel for lack of memory, because
   its `--release` run had been started beside it. It was run again alone on the same databases
   (`runs/027_clean_signoff.rst`).
@@ -114,13 +119,14 @@ project's sign-off. Python packages are in `model/requirements.txt`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (`.ci/run` installs the Python packages and calls it): model tests, lock, design, bench, coverage and mutants at every level, the lane through detailed placement with the floorplan and scan check, signoff's early checks on the placed partitions and the synthesized top, and the four-state reset check, side by side under `make -k -j8`; about 17 to 24 minutes on 15 cores |
+| `make ci` | the test command (`.ci/run` installs the Python packages and calls it): model tests, mutant proofs, lock, design, bench, coverage and mutants at every level, the lane through detailed placement with the floorplan and scan check, signoff's early checks on the placed partitions and the synthesized top, and the four-state reset check, side by side under `make -k -j8`; about 17 to 24 minutes on 15 cores |
 | `make place` | all three levels through detailed placement, with the partitions' placed views for the top |
 | `make views` | both partitions to GDS and views, then the top on those views to GDS and views (about 3.6 hours on 15 cores, run 027) |
 | `make signoff` | `make views`, `signoff run` on each partition beside the top's build and on the top after it, the project's own checks and flat timing (about 5 hours on 15 cores, run 027) |
 | `make LEVEL-route`, `LEVEL-gds`, `LEVEL-views` | one level up to that stage |
 | `make LEVEL-eco`, `LEVEL-eco-again`, `LEVEL-trim-again` | the post-route repair on the detailed route, or again from the kept route, and the top's per-corner threshold-voltage trim after it; the levels in `ECO_LEVELS` (by default the lane, for threshold-voltage swaps that keep its route, and the top, where it also sets the partitions' clock offsets and mends short hold endpoints) include it in `LEVEL-route` and everything after it |
 | `make handoff` | the hand-off views of every level into `build/handoff/` (see `doc/integration.rst`) |
+| `make formal` | the mutant proofs in `tests/formal/` (see its README), about 8 minutes |
 | `make own-checks` | scan flush, four-state reset check, utilization and SLVT share, floorplan check and clock skew |
 | `make flat-timing` | flat timing across all levels and the bank read table in `doc/read_table.rst` |
 | `make pin-sides` | the edge, layers and span of each port group in the top's abstract |
@@ -138,7 +144,7 @@ holds every result and can be deleted.
 | `rtl/` | SystemVerilog, one module per file, and the behavioural SRAM model in `rtl/models/` |
 | `tb/` | the top-level testbench |
 | `model/` | the Python reference model, sequence generator and case generator |
-| `tests/` | generated test vectors, bad inputs for the project's own checks, the four-state check |
+| `tests/` | generated test vectors, bad inputs for the project's own checks, the four-state check, the mutant proofs |
 | `flow/` | synthesis, scan, constraints, floorplan, pins, power grid and the per-level ORFS settings |
 | `designs/`, `signoff/` | the sign-off configuration of each level, with the specification's locked limits |
 | `runs/` | the table of runs and a record of each run that decided something |
