@@ -1,6 +1,6 @@
-// Clock gate model for the formal checks. The enable is sampled on the falling edge, which is what the
-// kit's latch passes on while the clock is low, and a flop with an initial value keeps sby to one
-// clock domain after clk2fflogic.
+// Clock gate model for the formal checks. The enable is sampled on the falling edge, which gives what the
+// kit's latch holds while the clock is high. Unlike the latch, the flop takes an initial value, so both
+// copies of a miter start alike.
 module ICGx1_ASAP7_75t_L (
   input  wire CLK,
   input  wire ENA,
