@@ -23,6 +23,8 @@ MUTANTS = {
     ]),
     # no mutated RTL: the wrapper gives lane 2's read data other values between reads
     "read_clear": None,
+    # no mutated RTL: the proof is of the property that makes the packer's wait redundant
+    "new_block": None,
 }
 
 
