@@ -25,6 +25,7 @@ MUTANTS = {
     "read_clear": None,
     # no mutated RTL: the proof is of the property that makes the packer's wait redundant
     "new_block": None,
+    "new_block_cover": None,
 }
 
 

@@ -43,6 +43,7 @@ module new_block_check (
   wire [0:0] cmd_credit;
   wire [0:0] core_reset_n;
   wire [3:0] lane_select;
+  wire [0:0] load;
 
   new_block_wrap u_wrap (
     .partition_reset_n(partition_reset_n),
@@ -85,7 +86,8 @@ module new_block_check (
     .\u_sequencer.credit_return (credit_return),
     .\cmd_credit (cmd_credit),
     .\core_reset_n (core_reset_n),
-    .\u_sequencer.lane_select (lane_select)
+    .\u_sequencer.lane_select (lane_select),
+    .\u_packer.u_sched.load (load)
   );
 
   // BLOCK commands for each lane between the sequencer and the packer's op registers
@@ -125,5 +127,8 @@ module new_block_check (
       end
     end
   end
+
+  // a second block of lane 1 taken, for the cover run
+  always @* cover (load && queue_entry[7:6] == 2'd1 && queue_entry[5:4] == 2'd1 && !taken_tag[1]);
 
 endmodule
