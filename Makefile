@@ -260,7 +260,7 @@ xcheck:
 
 # equivalence proofs of the mutants that no port shows
 .PHONY: formal
-FORMAL_PROOFS := release_reset cmd_kind read_clear new_block new_block_cover
+FORMAL_PROOFS := release_reset cmd_kind read_clear new_block new_block_cover row_mask row_mask_cover
 
 formal:
 	$(foreach proof,$(FORMAL_PROOFS),tests/formal/run.sh $(proof) &&) true

@@ -26,6 +26,9 @@ MUTANTS = {
     # no mutated RTL: the proof is of the property that makes the packer's wait redundant
     "new_block": None,
     "new_block_cover": None,
+    # no mutated RTL: the proof tracks the places that the mutants write past a chunk's end
+    "row_mask": None,
+    "row_mask_cover": None,
 }
 
 

@@ -101,11 +101,10 @@ Open, each listed in `signoff/pending`:
   sign-off command does not measure, so both goals end in error. The measured ratios are within them. The
   lane's run is OPEN on this goal alone, and so the top's levels check stays open too.
 - Mutant survivors that no port-level test can catch: lane 12, 16 and 109, packer 18 and 21, and top 4, 11,
-  91 and 96 (lane mutant 99 is caught by the `full_lane` case). `make formal` proves 11, 18, 21, 91 and 96
-  harmless at the outputs of the logic they sit in (`tests/formal/README.rst`). The others are not proved.
-  Mutants 4 and 12 leave stale bytes after a block's last byte in its last encoded row, which the funnel
-  overwrites with the checksum word. Mutants 16 and 109 write bytes after a chunk's end, which the next chunk
-  or the row's byte mask covers.
+  91 and 96 (lane mutant 99 is caught by the `full_lane` case). `make formal` proves 11, 16, 18, 21, 91, 96
+  and 109 harmless at the outputs of the logic they sit in (`tests/formal/README.rst`). Mutants 4 and 12 are
+  not proved. They leave stale bytes after a block's last byte in its last encoded row, which reach the
+  lane's `rd_data` and which the packer's funnel overwrites with the checksum word.
 - In run 027 the top's sign-off inside `make signoff` was killed by the kernel for lack of memory, because
   its `--release` run had been started beside it. It was run again alone on the same databases
   (`runs/027_clean_signoff.rst`).
