@@ -124,7 +124,7 @@ project's sign-off. Python packages are in `model/requirements.txt`.
 | `make LEVEL-route`, `LEVEL-gds`, `LEVEL-views` | one level up to that stage |
 | `make LEVEL-eco`, `LEVEL-eco-again`, `LEVEL-trim-again` | the post-route repair on the detailed route, or again from the kept route, and the top's per-corner threshold-voltage trim after it; the levels in `ECO_LEVELS` (by default the lane, for threshold-voltage swaps that keep its route, and the top, where it also sets the partitions' clock offsets and mends short hold endpoints) include it in `LEVEL-route` and everything after it |
 | `make handoff` | the hand-off views of every level into `build/handoff/` (see `doc/integration.rst`) |
-| `make formal` | the mutant proofs in `tests/formal/` (see its README), about 8 minutes |
+| `make formal` | the mutant proofs in `tests/formal/` (see its README), about 10 minutes |
 | `make own-checks` | scan flush, four-state reset check, utilization and SLVT share, floorplan check and clock skew |
 | `make flat-timing` | flat timing across all levels and the bank read table in `doc/read_table.rst` |
 | `make pin-sides` | the edge, layers and span of each port group in the top's abstract |
