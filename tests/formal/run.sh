@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Proves a mutant equivalent to the RTL at its module's outputs.
+# Runs one proof or cover run of tests/formal and prints FORMAL PASS or FORMAL FAIL.
 # Usage: tests/formal/run.sh PROOF [PATCH]   (a patch is applied to the copy of tests/formal)
 set -uo pipefail
 
