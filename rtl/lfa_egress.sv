@@ -133,6 +133,7 @@ module lfa_egress
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     logic bank_clk;
     logic bank_load;
+    logic [WORD_BITS-1:0] word;
 
     assign bank_load = pop && write_bank == 1'(bank);
 
@@ -144,8 +145,10 @@ module lfa_egress
     );
 
     always_ff @(posedge bank_clk) begin
-      bank_word[bank] <= head;
+      word <= head;
     end
+
+    assign bank_word[bank] = word;
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
@@ -172,14 +175,14 @@ module lfa_egress
 
   // valid flag, byte count and last flag
   // These stay registers of their own, so they hold the last word's values once the banks are empty. A word
-  // that loads them comes from the FIFO head, or from the second bank while both are full.
+  // that loads them comes from the FIFO head, or from the bank not shown while both are full.
   logic output_free;
   logic output_load;
-  logic [WORD_BITS-1:0] next_word;
+  logic [6:0] next_fields;
 
   assign output_free = eg_ready || !eg_valid;
   assign output_load = output_free && (both_full || fifo_nonempty);
-  assign next_word = both_full ? bank_word[!show_bank] : head;
+  assign next_fields = both_full ? bank_word[!show_bank][262:256] : head[262:256];
 
   logic output_taken;
   always_ff @(posedge clk) begin
@@ -192,8 +195,8 @@ module lfa_egress
       eg_valid <= (eg_valid && !eg_ready) || both_full || fifo_nonempty;
       output_taken <= output_load;
       if (output_load) begin
-        eg_bytes <= next_word[261:256];
-        eg_last <= next_word[262];
+        eg_bytes <= next_fields[5:0];
+        eg_last <= next_fields[6];
       end
     end
   end
