@@ -243,7 +243,7 @@ $(addprefix clean-,$(LEVELS)): clean-%:
 clean: $(addprefix clean-,$(LEVELS))
 
 # the project's own checks on the placed databases
-.PHONY: own-checks scan-flush xcheck egress-equivalence reports
+.PHONY: own-checks scan-flush xcheck reports
 
 own-checks: scan-flush xcheck reports check-floorplan clock-skew
 
@@ -265,10 +265,6 @@ scan-flush:
 
 xcheck:
 	tests/xcheck/run.sh
-
-# the egress against its frozen copy of release 1.0, at its ports
-egress-equivalence:
-	$(PYTHON) tests/equivalence/egress_equivalence.py --work $(BUILD_DIR)/egress_equivalence
 
 # equivalence proofs of the mutants that no port shows
 .PHONY: formal
@@ -299,7 +295,7 @@ pictures:
 		convert doc/images/$(level)_place.png -resize '800x800>' -colors 64 PNG8:doc/images/$(level)_place.png &&) true
 
 # continuous integration
-# The README's test command: the model's tests, the four-state reset check, the egress and mutant proofs, lock, design,
+# The README's test command: the model's tests, the four-state reset check, the mutant proofs, lock, design,
 # bench, coverage and mutants at every level, the lane through detailed placement with the floorplan check,
 # and signoff's early checks on the placed partitions and the synthesized top, whose synthesis reads the
 # partitions' placed views. .ci/run calls it with make -k -j8, and each recipe holds its own thread count, so
@@ -322,7 +318,7 @@ CI_PACKER_JOBS ?= 3
 .PHONY: ci ci-model ci-function ci-lane ci-packer ci-views ci-early $(addprefix ci-function-,$(LEVELS)) \
 	$(addprefix ci-early-,$(LEVELS))
 
-ci: ci-model xcheck egress-equivalence formal ci-function ci-early
+ci: ci-model xcheck formal ci-function ci-early
 
 ci-model:
 	$(PYTHON) -m pytest -q model

@@ -282,3 +282,58 @@ cycle failed the miter.
      - low
      - Not changed. The power figure comes from the sign-off run on the new netlist with the bench's activity.
      - top sign-off ``power``
+
+Review of the egress output banks
+---------------------------------
+
+A third change after freeze replaced the skid and output registers by two output banks shown through a 2:1
+select (run 029), because flat timing of run 027 missed setup on ``eg_ready`` into the output registers. It
+was reviewed in the same way, by a reviewer who had only the requirements, the plan and the change. The
+review ran its own checks: a k-induction proof of the old and new module side by side with the data word
+narrowed to 8 bits, 400,000 cycles of random simulation in Icarus (and 100,000 in Verilator) with resets
+of one to three cycles in mid-traffic, directed runs of 1,000 words with ``eg_ready`` high and toggling,
+and OpenSTA on small hand-built netlists at SS. It found no difference at the ports, no lost credit and no
+bubble at one word per cycle. Our own proof (``tests/equivalence/egress_equivalence.py`` in commit db638a1)
+ran at the full width and passed. The change was built in runs 029 and 030, missed output setup at the top's
+own sign-off and setup from ``eg_ready`` in flat timing, and was taken out of the design again, so the
+egress is the one of release 1.0. The findings below stand for the next attempt.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The fan-out of 256 moved to the output side and did not go away. One register drives the select of
+       all 256 data bits on their way to the port, within the same 306.6 ps. At gate level the worst path
+       grew from 127.3 ps (``eg_ready`` to a data register) to 175.0 ps (select register to ``eg_data``).
+     - high
+     - Confirmed on the layout: the top's sign-off of run 029 missed output setup at SS by 16.2 ps on 47
+       ports, while the ``eg_ready`` side passed, and run 030's repair left -29.0 ps. Eight copies of the
+       select register gained 3.8 ps at global route (run 030). The select tree must be planned, not left
+       to placement's buffering.
+     - top sign-off ``slack`` and flat timing, runs 029 and 030
+   * - E2
+     - The plan's Top section, its freeze list and the interface specification still described the skid and
+       output registers, and ``eg_data`` coming straight from a register.
+     - medium
+     - The plan, its freeze list and ``doc/interface.rst`` were updated in the same change (the reviewer saw
+       the plan from before it), and taken back with it.
+     - document review against the RTL
+   * - E3
+     - ``verilator --lint-only -Wall`` found two new warnings: ``bank_word`` written by two blocks on
+       different gated clocks (MULTIDRIVEN), and bits 255:0 of ``next_word`` unused.
+     - low
+     - Each bank writes its own word, and only the byte count and last flag are selected. The sign-off's
+       ``equiv`` proved run 030's netlist equal to the fixed RTL.
+     - ``verilator --lint-only -Wall`` clean on the fixed egress (run 030)
+   * - E4
+     - A comment said that the byte count and last flag come from the second bank while both are full. They
+       come from the bank not shown, which is bank 0 half the time.
+     - low
+     - The comment says so.
+     - none (comment only)

@@ -254,9 +254,8 @@ Words
 The frame's bytes are packed into 32-byte words in order, across block boundaries. Every word of a frame has
 ``eg_bytes`` = 32 except the word that holds the frame's last byte, which has ``eg_last`` high and 1 to 32 bytes.
 Bytes of ``eg_data`` at and above ``eg_bytes`` are zero. The next frame starts in a new word. ``eg_valid``,
-``eg_bytes`` and ``eg_last`` come straight from registers. ``eg_data`` comes from one of two output bank
-registers through a 2:1 select whose control is itself a register, so it changes only after a clock edge. While
-``eg_valid`` is low, ``eg_data`` carries no word and can change in any cycle.
+``eg_data``, ``eg_bytes`` and ``eg_last`` come straight from the output register. While ``eg_valid`` is low,
+``eg_data`` carries no word and can change in any cycle.
 
 Throughput
 ~~~~~~~~~~

@@ -135,17 +135,18 @@ reset synchronizers. The sequencer deals by the blocks' raw sizes, exactly as th
 lane's descriptor only when its tag is new (second review, S2 and S4). The header unit computes the header
 checksum of each configuration copy with a small xxHash32 engine, and a frame's header uses the copy held when
 the sequencer issues its HEADER command. The egress path is the packer's output register, one register slice in the central column, a
-16-entry FIFO, and two output banks at the north edge that are shown at ``eg_data`` in turn through a 2:1
-select. A bank loads from the FIFO head only while it is empty, and the FIFO pops whenever a bank is empty,
-so the banks' loads and the credits depend on registers alone. ``eg_ready`` reaches only the flags that say
-which bank is shown and which banks are full, the valid flag, the byte count and last flag, and the flag that
-tells the frame counter a word was taken, 12 registers in all. The byte count and last flag stay registers of
-their own, loaded from the FIFO head or from the second bank when both are full. The 256 data bits leave
-through the select, whose control is the shown-bank register, so the fan-out of 256 moves from ``eg_ready``'s
-own budget to the output side, which had 118.6 ps to spare in run 027. Until run 027 the output register's
-data bits loaded through enable multiplexers on ``eg_ready``, and every one of the 264 endpoints had to fit
-one window set by the clocks, which 12 of them missed by up to 5.7 ps in flat timing (run 028 gives the
-figures). The banks load behind clock gates, whose enables come from registers.
+16-entry FIFO, and a skid register and the output register at the north edge. The FIFO pops whenever the skid
+register is empty, and a word that the output register can't take waits in the skid register. The skid
+register's word follows the FIFO head on every cycle in which it holds no word, and the output register's
+256 data bits load on every cycle in which it is free, whether or not a word is waiting, since ``eg_data``
+means nothing while ``eg_valid`` is low. ``eg_ready`` therefore reaches the data bits through one gate, and
+otherwise only the output register's byte count, last flag and valid flag, the skid register's valid flag
+and the flag that tells the frame counter a word was taken. It never reaches the FIFO or the skid word. In
+run 021 the skid word loaded only on a pop that the output register could not take, and that enable put two
+gates and 526 loads behind ``eg_ready``, which met setup only with its capture registers clocked 25 ps late
+and then missed hold by 26 ps at FF. The skid and output registers load through enable multiplexers on the
+free-running clock, because a clock gate's enable would have to be set up before a gate clock that runs well
+ahead of its registers (run 021).
 
 Clocks, resets and modes
 ------------------------
@@ -504,9 +505,8 @@ RTL freeze
 
 The RTL was frozen at commit 011c73f. Line and branch coverage is part of ``make ci`` and stands at 100% at
 every level. From then on an RTL change needs a reason from a report, a review finding or a failing test,
-written in its commit message. Four changes have been made since, each with its reason in its commit: the
+written in its commit message. Three changes have been made since, each with its reason in its commit: the
 lane's read-data registers lost their reset (commit 1842d3f, run 014), the egress gained its skid
-register (commits d0c966a and a31319e, runs 019 and 021), the skid word and the output data bits lost
-their ``eg_ready`` enables (run 022), and the skid and output registers gave way to two output banks (run 028,
-for the flat timing of run 027, with a proof that the ports behave as before). The cell counts in the table above are those at
+register (commits d0c966a and a31319e, runs 019 and 021), and the skid word and the output data bits lost
+their ``eg_ready`` enables (run 022). The cell counts in the table above are those at
 freeze.

@@ -1,8 +1,9 @@
-// Egress path from the packer's output register to the north edge: a slice register, a 16-entry FIFO and two
-// output banks that drive eg_data in turn. The packer holds a credit for every word it has in flight, and a
-// credit goes back when a word leaves the FIFO, so the FIFO never overflows and has no full flag. The FIFO pops
-// whenever a bank is empty, and eg_ready reaches only the flags that say which bank is shown and which are
-// full, the valid flag, the byte count and last flag, and the flag that tells the frame counter a word was taken.
+// Egress path from the packer's output register to the north edge: a slice register, a 16-entry FIFO, a skid
+// register and the output register that drives eg_*. The packer holds a credit for every word it has in flight,
+// and a credit goes back when a word leaves the FIFO, so the FIFO never overflows and has no full flag. The FIFO
+// pops whenever the skid register is empty, and a word that the output register can't take waits there, so
+// eg_ready reaches only the output register, the valid flags and the flag that tells the frame counter a word
+// was taken, never the FIFO or the skid word.
 module lfa_egress
   import lfa_pkg::*;
 (
@@ -115,74 +116,48 @@ module lfa_egress
     end
   end
 
-  // output banks
-  // Two banks hold the words that have left the FIFO, shown in turn at eg_data through a 2:1 select. A bank
-  // loads only while it is empty, which registers alone decide, so eg_ready reaches the valid and select
-  // flags and the byte count, 12 registers by the north edge, and none of the 256 data bits.
-  logic [1:0] bank_full;
-  logic [1:0][WORD_BITS-1:0] bank_word;
-  logic write_bank;
-  logic show_bank;
-  logic both_full;
-  logic output_taken_now;
+  // skid and output registers
+  // The output register is free when it is empty or its word is taken. A word popped while it is not free goes
+  // to the skid register, and the FIFO stops popping until the skid register has moved on.
+  logic skid_valid;
+  logic [WORD_BITS-1:0] skid_word;
+  logic output_free;
+  logic output_load;
 
-  assign both_full = &bank_full;
-  assign pop = fifo_nonempty && !both_full;
-  assign output_taken_now = eg_valid && eg_ready;
-
-  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
-    logic bank_clk;
-    logic bank_load;
-    logic [WORD_BITS-1:0] word;
-
-    assign bank_load = pop && write_bank == 1'(bank);
-
-    lfa_clock_gate u_bank_gate (
-      .clk(clk),
-      .enable(bank_load),
-      .test_enable(scan_en),
-      .gated_clk(bank_clk)
-    );
-
-    always_ff @(posedge bank_clk) begin
-      word <= head;
-    end
-
-    assign bank_word[bank] = word;
-
-    always_ff @(posedge clk) begin
-      if (!reset_n) begin
-        bank_full[bank] <= 1'b0;
-      end else if (bank_load) begin
-        bank_full[bank] <= 1'b1;
-      end else if (output_taken_now && show_bank == 1'(bank)) begin
-        bank_full[bank] <= 1'b0;
-      end
-    end
-  end
+  assign pop = fifo_nonempty && !skid_valid;
+  assign output_free = eg_ready || !eg_valid;
+  assign output_load = output_free && (skid_valid || fifo_nonempty);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      write_bank <= 1'b0;
-      show_bank <= 1'b0;
-    end else begin
-      write_bank <= write_bank ^ pop;
-      show_bank <= show_bank ^ output_taken_now;
+      skid_valid <= 1'b0;
+    end else if (output_free) begin
+      skid_valid <= 1'b0;
+    end else if (pop) begin
+      skid_valid <= 1'b1;
     end
   end
 
-  assign eg_data = show_bank ? bank_word[1][255:0] : bank_word[0][255:0];
+  logic [WORD_BITS-1:0] output_word;
+  assign output_word = skid_valid ? skid_word : head;
 
-  // valid flag, byte count and last flag
-  // These stay registers of their own, so they hold the last word's values once the banks are empty. A word
-  // that loads them comes from the FIFO head, or from the bank not shown while both are full.
-  logic output_free;
-  logic output_load;
-  logic [6:0] next_fields;
+  // The skid word follows the head while the skid register is empty, so its load never waits for eg_ready.
+  always_ff @(posedge clk) begin
+    if (!skid_valid) begin
+      skid_word <= head;
+    end
+  end
 
-  assign output_free = eg_ready || !eg_valid;
-  assign output_load = output_free && (both_full || fifo_nonempty);
-  assign next_fields = both_full ? bank_word[!show_bank][262:256] : head[262:256];
+  // eg_ready arrives 624 ps into the cycle and has to reach 256 data registers. Their load enable is only
+  // output_free, one gate after the input, and they load whatever the head holds when no word is waiting,
+  // because eg_data means nothing while eg_valid is low. They load through their D inputs, not behind a
+  // clock gate, whose enable would have to be set up 51 ps before a gate clock that runs up to 150 ps
+  // ahead of the registers behind it.
+  always_ff @(posedge clk) begin
+    if (output_free) begin
+      eg_data <= output_word[255:0];
+    end
+  end
 
   logic output_taken;
   always_ff @(posedge clk) begin
@@ -192,11 +167,11 @@ module lfa_egress
       eg_last <= 1'b0;
       output_taken <= 1'b0;
     end else begin
-      eg_valid <= (eg_valid && !eg_ready) || both_full || fifo_nonempty;
+      eg_valid <= (eg_valid && !eg_ready) || skid_valid || fifo_nonempty;
       output_taken <= output_load;
       if (output_load) begin
-        eg_bytes <= next_fields[5:0];
-        eg_last <= next_fields[6];
+        eg_bytes <= output_word[261:256];
+        eg_last <= output_word[262];
       end
     end
   end

@@ -487,3 +487,39 @@ OpenROAD's design area (cells and macros over the core).
      - 0
      - 0
      - 156,660
+   * - 029
+     - oxpecker_lfa
+     - two output banks in place of the skid and output registers, on run 027's partitions; sign-off FAIL on output setup (-16.2 ps at SS, 47 ports), ``eg_ready`` met (+5.7 / +8.6 ps); stopped in DRC
+     - -16.2 (``show_bank`` to ``eg_data[117]``)
+     - -0.355
+     - +8.6 (FF)
+     - 0
+     - 0
+     - not read
+   * - 029
+     - all, flat
+     - flat timing of run 029's top with run 027's partitions; reference register 35 ps later at SS
+     - -10.4 (``eg_ready`` into ``eg_last``)
+     - -0.014
+     - -0.2 (FF)
+     - not run
+     - not run
+     - not run
+   * - 030
+     - oxpecker_lfa
+     - run 029's route repaired again with ``scan_en`` held and a 12 ps aim; sign-off FAIL on output setup (-29.0 ps) and a sequencer path (-9.7 ps); stopped after slack
+     - -29.0 (``show_bank`` to ``eg_data[79]``)
+     - -0.770
+     - not read
+     - 0
+     - not run
+     - not read
+   * - 030
+     - oxpecker_lfa
+     - banks with eight select copies, to global route only
+     - +10.9 at the outputs (global route)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read

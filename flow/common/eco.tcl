@@ -194,16 +194,11 @@ global_route -start_incremental
 repair_design_helper
 
 # Setup repair resizes and swaps cells in place, on nets whose extracted wires it knows.
-# It sees scan enable held low, as sign-off's functional mode does. With scan_en free, its
-# paths into the partitions stayed worst at -27.9 ps, which no resize reaches, and the
-# repair left the egress outputs at -0.4 ps (run 029).
 # A clone or a new buffer gets a net without wire here, which reads too fast: run 026
 # cloned a leaf of eg_ready's buffer tree as a BUFx4 that then drove 17 loads in 66 ps
 # and left setup -8.0 ps after the detailed route.
 set ::env(SKIP_GATE_CLONING) 1
-set_case_analysis 0 [get_ports scan_en]
 repair_timing_helper -setup -skip_buffering
-unset_case_analysis [get_ports scan_en]
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing_helper -hold
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]

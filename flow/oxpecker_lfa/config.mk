@@ -119,8 +119,7 @@ export ECO_REROUTE = all
 export ECO_HOLD_MARGIN = 9
 
 # The repair times its own changes on the routes it started from, and the detailed route
-# after it took up to 3 ps of setup from eg_ready's endpoints at SS (run 026). Flat timing
-# also counts the egress budgets from a register about 8 ps later at SS than the top's own
-# reference (run 027). Its setup repair and its delay cells aim above both.
-export ECO_SETUP_MARGIN = 12
-export ECO_MEND_SETUP = 12
+# after it took up to 3 ps of setup from eg_ready's endpoints at SS (run 026). Its setup
+# repair and its delay cells aim that much higher.
+export ECO_SETUP_MARGIN = 4
+export ECO_MEND_SETUP = 6

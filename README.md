@@ -12,8 +12,12 @@ The design is **not signed off**. Release 1.0 is commit f45aa6c, built in run 02
 a clean checkout in an empty build folder. With the specification's corrected aspect goals, the sign-off of
 its databases gives SIGNOFF PASS at every level (run 028: lane and top again with the new limits, packer from
 run 027). Flat timing across all levels, one of the project's own checks, misses setup by 5.7 ps at SS on
-`eg_ready` into the egress output registers, and that is the one open item in `signoff/pending`. Run 029
-rebuilds the egress output stage at that cause (see Status).
+`eg_ready` into the egress output registers, and that is the one open item in `signoff/pending`. A new
+egress output stage aimed at that cause was built in runs 029 and 030 and did worse, so the design keeps
+release 1.0's egress (see Status). The figures below are those of commit f45aa6c's databases. Since then
+the build has changed only in the threshold-voltage trim, which now leaves output ports out of its list
+(run 027's trim had one register endpoint and no port); no clean build has run since to show the same
+figures.
 
 ## Targets and results
 
@@ -40,7 +44,9 @@ Liberty and are estimates.
 | utilization at floorplan, lane / packer | 53% / 52% | 53.2% / 52.05% | `make reports`, run 027 |
 | SLVT share per level | at most 25% | 0% at every level | `make reports`, run 027 |
 | outline (die area), lane / packer / top | goals 37,900 / 4,410 / 196,300 um2 | 37,116 / 4,363 / 192,426 um2 | run 027 |
-| top aspect ratio | at most 1.3:1 | 1.01:1 (440.75 x 436.59 um) | run 027 |
+| top aspect ratio | at most 1.3:1 | 1.01:1 (440.75 x 436.59 um), goal `top_aspect` passes | run 027, run 028 |
+| lane aspect ratio | 0.5 to 2.0 | 0.83, goal `lane_aspect` passes | run 028 |
+| sign-off verdict, lane / packer / top | SIGNOFF PASS | PASS / PASS / PASS | runs 028 / 027 / 028 |
 | synthesized cells, lane / packer / top own | 21,000 / 23,000 / 10,000 (estimates) | 46,287 / 11,734 / 16,379 | sign-off `size` figures, run 027 |
 | scan chains, flushed through every chain | at most 300 flops | 166 chains, pass (318 shifts) | `make scan-flush`, run 027 |
 | no control output unknown after reset | required | pass | `make xcheck`, run 027 |
@@ -90,24 +96,31 @@ and across a partition edge, the top's own setup and hold (the `eg_ready` window
 sign-off by the repair of run 026), and the scan flush, four-state, utilization, SLVT and floorplan checks
 on the final layouts. The packer passes sign-off.
 
-Open, each listed in `signoff/pending`:
+Closed since release 1.0: the locked aspect goals, which now divide `die_width_um` by `die_height_um`,
+pass at the lane (0.83) and the top (1.01), and the lane and the top give SIGNOFF PASS on run 027's
+databases (run 028). Lane mutant 99 is caught by the new `full_lane` case, and `make formal` proves seven
+more survivors harmless at the outputs of the logic they sit in (`tests/formal/README.rst`).
 
-- The `eg_ready` window in flat timing: setup -5.7 ps at SS on 12 egress output registers (run 027). The
-  top's own sign-off meets these paths, because it counts the budget from the mean of the top's registers,
-  while flat timing counts it from the mean of every level's registers, about 8 ps later at SS. Runs 022,
-  024 and 026 tried the load enables, hold mends at the gate input that only the short path takes, delay
-  cells on the egress clock branch and pads ahead of it; none closed the flat figure without losing hold.
-- The locked goals on the lane's and the top's aspect divide `width_um` by `height_um`, figures that the
-  sign-off command does not measure, so both goals end in error. The measured ratios are within them. The
-  lane's run is OPEN on this goal alone, and so the top's levels check stays open too.
-- Mutant survivors that no port-level test can catch: lane 12, 16 and 109, packer 18 and 21, and top 4, 11,
-  91 and 96 (lane mutant 99 is caught by the `full_lane` case). `make formal` proves 11, 16, 18, 21, 91, 96
-  and 109 harmless at the outputs of the logic they sit in (`tests/formal/README.rst`). Mutants 4 and 12 are
-  not proved. They leave stale bytes after a block's last byte in its last encoded row, which reach the
-  lane's `rd_data` and which the packer's funnel overwrites with the checksum word.
-- In run 027 the top's sign-off inside `make signoff` was killed by the kernel for lack of memory, because
-  its `--release` run had been started beside it. It was run again alone on the same databases
-  (`runs/027_clean_signoff.rst`).
+Open:
+
+- The `eg_ready` window in flat timing (`signoff/pending`): setup -5.7 ps at SS on 12 egress output
+  registers (run 027). The top's own sign-off meets these paths, because it counts the budget from the mean
+  of the top's registers, while flat timing counts it from the mean of every level's registers, about 8 ps
+  later at SS. Runs 022, 024 and 026 tried the load enables, hold mends at the gate input, delay cells on
+  the egress clock branch and pads ahead of it. Runs 029 and 030 replaced the skid and output registers by
+  two output banks, so that `eg_ready` reached 12 registers instead of 266 (`runs/029_egress_banks.rst`,
+  reviewed as E1 to E4 in `doc/design_review.rst`). The banks' select then missed output setup at the
+  top's own sign-off (-16.2 ps, and -29.0 ps after a second repair), and the new top's clocks moved the
+  flat reference 35 ps later at SS, so flat timing read -10.4 ps. Both changes were taken out again.
+  The next attempt needs a planned buffer tree for the select and an egress clock that follows the flat
+  reference (`runs/030_egress_output_repair.rst`).
+- Mutants lane 12 and top 4 (the same row-assembly mask in two draws) are neither caught nor proved. They
+  leave stale bytes after a block's last byte in its last encoded row, which reach the lane's `rd_data` and
+  which the packer's funnel overwrites with the checksum word. The sign-off's own mutant check still counts
+  the proved ones as survivors; its bars pass (lane 28 of 30 and 19 of 20, packer 28 of 30 and 20 of 20,
+  top 28 of 30 and 18 of 20, in runs of the check on commit a82942d).
+- Release 1.1 has not been made: no clean-checkout `make signoff` has run since release 1.0, and
+  `signoff run --release` was not run on run 028's databases.
 
 ## Using it
 
@@ -128,6 +141,7 @@ project's sign-off. Python packages are in `model/requirements.txt`.
 | `make own-checks` | scan flush, four-state reset check, utilization and SLVT share, floorplan check and clock skew |
 | `make flat-timing` | flat timing across all levels and the bank read table in `doc/read_table.rst` |
 | `make pin-sides` | the edge, layers and span of each port group in the top's abstract |
+| `make egress-window` | delays from `eg_ready` to each register it reaches and the worst output slack of the egress, at SS and FF, on `WINDOW_STAGE` (default `3_place`) |
 | `make images` | the layout pictures in `doc/images/` |
 | `python3 model/gen_cases.py` | regenerates the test vectors in `tests/cases/` |
 
