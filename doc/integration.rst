@@ -8,9 +8,9 @@ power on its M9 straps, and routes nothing across it.
 
 The layout described here is run 027, one ``make signoff`` from a clean checkout of commit f45aa6c in an
 empty build folder, which is the 1.0 release. Each table names the run that its figures come from. The
-block is not signed off. The packer passes. The lane is open on a locked goal that the sign-off command
-cannot measure, and so the top's check of its levels is open too. Every timing check of the top's own
-sign-off passes, but flat timing across all levels finds one class of path, ``eg_ready`` into the egress
+block is not signed off. Every level passes its own sign-off (the packer in run 027, and the lane and the
+top in run 028, on run 027's databases once the locked aspect goals were corrected). Every timing check of
+the top's own sign-off passes, but flat timing across all levels finds one class of path, ``eg_ready`` into the egress
 output registers, 5.7 ps short of setup at SS. The sections below say where that matters to the chip.
 
 Outline and pins
