@@ -34,6 +34,14 @@ two buffers, the second with 63 loads and 50.7 fF, and the AND gate behind that 
    _18886_/Y                           21.2   AOI21x1
    output1015/Y                        42.5   BUFx3
 
+Flat timing of this top (``make flat-timing``) read setup -2.3 ps at SS from ``eg_ready``, -13.8 ps at the
+outputs and hold -0.7 ps at FF::
+
+   func   slow    -13.8      -209.1     32            +26.6     0.0       0
+   func   fast    +91.5      0.0        0             -0.7      -1.8      3
+   ports -> top       -2.3             +38.5           +149.0           +9.1
+   top -> ports       -13.8            +88.9           +91.5            +43.8
+
 This RTL carried the review's fixes E3 and E4 (commit 191e6d4), and the sign-off's ``equiv`` check proved
 the netlist equal to it. The sign-off was stopped after its slack check, to free the machine.
 

@@ -515,6 +515,15 @@ OpenROAD's design area (cells and macros over the core).
      - not run
      - not read
    * - 030
+     - all, flat
+     - flat timing of the repaired top with run 027's partitions
+     - -13.8 (outputs; ``eg_ready`` -2.3)
+     - -0.209
+     - -0.7 (FF)
+     - not run
+     - not run
+     - not run
+   * - 030
      - oxpecker_lfa
      - banks with eight select copies, to global route only
      - +10.9 at the outputs (global route)
