@@ -114,7 +114,7 @@ Open:
   flat reference 35 ps later at SS, so flat timing read -10.4 ps. Both changes were taken out again.
   The next attempt needs a planned buffer tree for the select and an egress clock that follows the flat
   reference (`runs/030_egress_output_repair.rst`).
-- Mutants lane 12 and top 4 (the same row-assembly mask in two draws) are neither caught nor proved. They
+- Mutants lane 12 and top 4 (two mutations of one row-assembly mask comparison) are neither caught nor proved. They
   leave stale bytes after a block's last byte in its last encoded row, which reach the lane's `rd_data` and
   which the packer's funnel overwrites with the checksum word. The sign-off's own mutant check still counts
   the proved ones as survivors; its bars pass (lane 28 of 30 and 19 of 20, packer 28 of 30 and 20 of 20,
