@@ -119,8 +119,9 @@ Open:
   which the packer's funnel overwrites with the checksum word. The sign-off's own mutant check still counts
   the proved ones as survivors; its bars pass (lane 28 of 30 and 19 of 20, packer 28 of 30 and 20 of 20,
   top 28 of 30 and 18 of 20, in runs of the check on commit a82942d).
-- Release 1.1 has not been made: no clean-checkout `make signoff` has run since release 1.0, and
-  `signoff run --release` was not run on run 028's databases.
+- Release 1.1 has not been made: no clean-checkout `make signoff` has run since release 1.0. On run 027's
+  databases with the corrected limits, `signoff run --release` passes at the lane (run 028) and at the
+  packer (run 027).
 
 ## Using it
 
