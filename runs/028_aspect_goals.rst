@@ -47,7 +47,7 @@ not change. The ``record`` check was not compared in these runs, because ``--rec
 Every other figure of both runs equals run 027's. Flat timing was not run again, since no database
 changed, so its miss on ``eg_ready`` (setup -5.7 ps at SS) stands; run 029 takes it up at its cause.
 Later in the session ``signoff run --release`` ran on the same databases in the same clone, then at
-commit 4bfc4e0 (whose design files equal release 1.0's). The lane passed, its ``record`` check
+commit 4bfc4e0 (whose RTL is release 1.0's). The lane passed, its ``record`` check
 comparing every figure with ``runs/signoff.csv``::
 
    PASS  record       20 of 20 items passed, 0 s
