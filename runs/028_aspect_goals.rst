@@ -52,3 +52,10 @@ comparing every figure with ``runs/signoff.csv``::
 
    PASS  record       20 of 20 items passed, 0 s
    SIGNOFF PASS lfa_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's release run followed it, alone on the machine, and passed too::
+
+   SIGNOFF PASS oxpecker_lfa: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+With the packer's release run of run 027, release 1.0's databases pass ``--release`` at every level under
+the corrected limits. These are not the clean-checkout run that a release rests on.

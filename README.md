@@ -120,8 +120,8 @@ Open:
   the proved ones as survivors; its bars pass (lane 28 of 30 and 19 of 20, packer 28 of 30 and 20 of 20,
   top 28 of 30 and 18 of 20, in runs of the check on commit a82942d).
 - Release 1.1 has not been made: no clean-checkout `make signoff` has run since release 1.0. On run 027's
-  databases with the corrected limits, `signoff run --release` passes at the lane (run 028) and at the
-  packer (run 027).
+  databases with the corrected limits, `signoff run --release` passes at every level (lane and top in
+  run 028, packer in run 027).
 
 ## Using it
 
