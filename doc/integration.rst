@@ -6,12 +6,13 @@ Oxpecker-LFA comes to the chip as one hard block, ``oxpecker_lfa``, built in ASA
 own logic in the channels and port strips around them. The chip connects signals at the block's edges and
 power on its M9 straps, and routes nothing across it.
 
-The layout described here is run 027, one ``make signoff`` from a clean checkout of commit f45aa6c in an
-empty build folder, which is the 1.0 release. Each table names the run that its figures come from. The
-block is not signed off. Every level passes its own sign-off (the packer in run 027, and the lane and the
-top in run 028, on run 027's databases once the locked aspect goals were corrected). Every timing check of
-the top's own sign-off passes, but flat timing across all levels finds one class of path, ``eg_ready`` into the egress
-output registers, 5.7 ps short of setup at SS. The sections below say where that matters to the chip.
+The layout described here is release 1.1, run 031, one ``make signoff`` from a clean checkout of commit
+7bbea09 in an empty build folder. It rebuilt the layout of run 027 (release 1.0) unchanged, with the same
+netlists and routes and the same sign-off, clock skew and flat timing figures, so a figure that a table
+gives from run 027 holds for run 031 as well. The block is not signed off. Every level passes its own
+sign-off in run 031. Every timing check of the top's own sign-off passes, but flat timing across all levels
+finds one class of path, ``eg_ready`` into the egress output registers, 5.7 ps short of setup at SS. The
+sections below say where that matters to the chip.
 
 Outline and pins
 ----------------

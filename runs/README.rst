@@ -532,3 +532,39 @@ OpenROAD's design area (cells and macros over the core).
      - not read
      - not run
      - not read
+   * - 031
+     - lfa_lane
+     - release 1.1: one ``make signoff`` from a clean checkout of 7bbea09, the same layout as run 027; sign-off PASS, also with ``--release``
+     - +11.5 (SRAM write data, estimate)
+     - 0
+     - +10.6 (FF)
+     - 0
+     - 0
+     - 19,877
+   * - 031
+     - lfa_packer
+     - the same run, the same layout as run 027; sign-off PASS, also with ``--release``
+     - +33.2
+     - 0
+     - +6.6 (FF)
+     - 0
+     - 0
+     - 2,353
+   * - 031
+     - oxpecker_lfa
+     - the same run, the same route and repair as run 027 (89 delay cells); sign-off PASS, also with ``--release``
+     - +2.5 (``eg_ready`` into ``eg_data[117]``)
+     - 0
+     - +8.4 (FF, ``eg_ready`` into ``eg_data[199]``)
+     - 0
+     - 0
+     - 156,660
+   * - 031
+     - all, flat
+     - flat timing and own checks on run 031; every own check but flat timing passes, every edge within 27.9 ps
+     - -5.7 (``eg_ready`` into output registers)
+     - -0.041
+     - +6.3 (FF)
+     - not run
+     - not run
+     - not run
