@@ -266,6 +266,11 @@ scan-flush:
 xcheck:
 	tests/xcheck/run.sh
 
+# the egress against its frozen copy of release 1.0, at its ports
+.PHONY: egress-equivalence
+egress-equivalence:
+	$(PYTHON) tests/equivalence/egress_equivalence.py --work $(BUILD_DIR)/egress_equivalence
+
 # equivalence proofs of the mutants that no port shows
 .PHONY: formal
 FORMAL_PROOFS := release_reset cmd_kind read_clear new_block new_block_cover row_mask row_mask_cover
@@ -295,12 +300,13 @@ pictures:
 		convert doc/images/$(level)_place.png -resize '800x800>' -colors 64 PNG8:doc/images/$(level)_place.png &&) true
 
 # continuous integration
-# The README's test command: the model's tests, the four-state reset check, the mutant proofs, lock, design,
-# bench, coverage and mutants at every level, the lane through detailed placement with the floorplan check,
-# and signoff's early checks on the placed partitions and the synthesized top, whose synthesis reads the
-# partitions' placed views. .ci/run calls it with make -k -j8, and each recipe holds its own thread count, so
-# that the whole run stays within 15 threads. The lane is placed on 8 threads and the packer on 2 beside it,
-# while the top's function checks take 4 and the model tests, the four-state check and the proofs one each.
+# The README's test command: the model's tests, the four-state reset check, the mutant proofs, the egress
+# proof, lock, design, bench, coverage and mutants at every level, the lane through detailed placement with
+# the floorplan check, and signoff's early checks on the placed partitions and the synthesized top, whose
+# synthesis reads the partitions' placed views. .ci/run calls it with make -k -j8, and each recipe holds its
+# own thread count, so that the whole run stays within 15 threads. The lane is placed on 8 threads and the
+# packer on 2 beside it, while the top's function checks take 4 and the model tests, the four-state check
+# and the proofs one each.
 # The partitions' function checks (4 and 3 threads) and the early checks (one each) start once the lane is
 # placed. Any failure fails the run, and -k lets the parts that do not depend on it finish.
 CI_DIR := $(BUILD_DIR)/ci
@@ -318,7 +324,7 @@ CI_PACKER_JOBS ?= 3
 .PHONY: ci ci-model ci-function ci-lane ci-packer ci-views ci-early $(addprefix ci-function-,$(LEVELS)) \
 	$(addprefix ci-early-,$(LEVELS))
 
-ci: ci-model xcheck formal ci-function ci-early
+ci: ci-model xcheck formal egress-equivalence ci-function ci-early
 
 ci-model:
 	$(PYTHON) -m pytest -q model

@@ -139,14 +139,18 @@ the sequencer issues its HEADER command. The egress path is the packer's output 
 register is empty, and a word that the output register can't take waits in the skid register. The skid
 register's word follows the FIFO head on every cycle in which it holds no word, and the output register's
 256 data bits load on every cycle in which it is free, whether or not a word is waiting, since ``eg_data``
-means nothing while ``eg_valid`` is low. ``eg_ready`` therefore reaches the data bits through one gate, and
-otherwise only the output register's byte count, last flag and valid flag, the skid register's valid flag
-and the flag that tells the frame counter a word was taken. It never reaches the FIFO or the skid word. In
-run 021 the skid word loaded only on a pop that the output register could not take, and that enable put two
-gates and 526 loads behind ``eg_ready``, which met setup only with its capture registers clocked 25 ps late
-and then missed hold by 26 ps at FF. The skid and output registers load through enable multiplexers on the
-free-running clock, because a clock gate's enable would have to be set up before a gate clock that runs well
-ahead of its registers (run 021).
+means nothing while ``eg_valid`` is low. The data bits sit behind 16 clock gates of 16 bits each, whose
+enable is that free condition, so ``eg_ready`` reaches them by one path each, into a gate that drives its 16
+registers with no buffer between. Otherwise ``eg_ready`` reaches only the output register's byte count, last
+flag and valid flag, the skid register's valid flag and the flag that tells the frame counter a word was
+taken. It never reaches the FIFO or the skid word. In run 021 the skid word loaded only on a pop that the
+output register could not take, and that enable put two gates and 526 loads behind ``eg_ready``. From run
+022 to run 031 the data bits loaded through enable multiplexers on the free-running clock, which gave every
+data register a fast inverter leg from ``eg_ready`` and a buffered leg of 256 loads, and flat timing could
+not fit hold at FF and setup at SS on both legs (run 027). A gate that drives its registers directly leads
+them by its own delay only, and its enable has a negative hold time at FF, so its window is wider than a
+register's. The FIFO's entry gates each drive 263 registers through a tree, and lead them by about 120 ps at
+SS, which is why run 021 kept gates off the output register.
 
 Clocks, resets and modes
 ------------------------
@@ -505,8 +509,9 @@ RTL freeze
 
 The RTL was frozen at commit 011c73f. Line and branch coverage is part of ``make ci`` and stands at 100% at
 every level. From then on an RTL change needs a reason from a report, a review finding or a failing test,
-written in its commit message. Three changes have been made since, each with its reason in its commit: the
+written in its commit message. Four changes have been made since, each with its reason in its commit: the
 lane's read-data registers lost their reset (commit 1842d3f, run 014), the egress gained its skid
-register (commits d0c966a and a31319e, runs 019 and 021), and the skid word and the output data bits lost
-their ``eg_ready`` enables (run 022). The cell counts in the table above are those at
-freeze.
+register (commits d0c966a and a31319e, runs 019 and 021), the skid word lost its ``eg_ready`` enable and
+the output data bits kept only the free condition as theirs (run 022), and the output data bits moved behind
+16 clock gates with that condition as their enable (flat timing of run 027, estimated in run 032). The cell
+counts in the table above are those at freeze.

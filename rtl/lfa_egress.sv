@@ -2,8 +2,8 @@
 // register and the output register that drives eg_*. The packer holds a credit for every word it has in flight,
 // and a credit goes back when a word leaves the FIFO, so the FIFO never overflows and has no full flag. The FIFO
 // pops whenever the skid register is empty, and a word that the output register can't take waits there, so
-// eg_ready reaches only the output register, the valid flags and the flag that tells the frame counter a word
-// was taken, never the FIFO or the skid word.
+// eg_ready reaches only the output register's clock gates, the valid flags, the byte count, the last flag and
+// the flag that tells the frame counter a word was taken, never the FIFO or the skid word.
 module lfa_egress
   import lfa_pkg::*;
 (
@@ -148,15 +148,28 @@ module lfa_egress
     end
   end
 
-  // eg_ready arrives 624 ps into the cycle and has to reach 256 data registers. Their load enable is only
-  // output_free, one gate after the input, and they load whatever the head holds when no word is waiting,
-  // because eg_data means nothing while eg_valid is low. They load through their D inputs, not behind a
-  // clock gate, whose enable would have to be set up 51 ps before a gate clock that runs up to 150 ps
-  // ahead of the registers behind it.
-  always_ff @(posedge clk) begin
-    if (output_free) begin
-      eg_data <= output_word[255:0];
+  // output data registers, 16 bits behind each clock gate
+  // eg_ready arrives 624 ps into the cycle and reaches the data registers only through the gates' enables,
+  // so each register sees it by one path into a gate that drives its 16 registers directly. A load enable
+  // on the D inputs gave every register a fast inverter leg and a buffered leg of 256 loads, whose hold at
+  // FF and setup at SS did not both fit. The registers load whatever the head holds when no word is
+  // waiting, because eg_data means nothing while eg_valid is low.
+  for (genvar group = 0; group < 16; group++) begin : g_output
+    logic output_clk;
+    logic [15:0] group_word;
+
+    lfa_clock_gate u_output_gate (
+      .clk(clk),
+      .enable(output_free),
+      .test_enable(scan_en),
+      .gated_clk(output_clk)
+    );
+
+    always_ff @(posedge output_clk) begin
+      group_word <= output_word[group*16 +: 16];
     end
+
+    assign eg_data[group*16 +: 16] = group_word;
   end
 
   logic output_taken;

@@ -191,14 +191,21 @@ detailed_placement {*}[env_var_or_empty LEGALIZE_ARGS]
 utl::info FLW 501 [format "clock trunk of %d stages, %d local branches, %d partition branches" \
   $index [llength $::clock_tap_nets] [llength $::partition_clock_pins]]
 
-# The tree builder takes the branch nets, the nets behind the clock gates and pclk. Left
-# to itself it would buffer the trunk again. It finds no net whose name holds brackets
-# (CTS-0056), so the gated nets are renamed first.
+# The tree builder takes the branch nets, the nets behind the FIFO's clock gates and pclk.
+# Left to itself it would buffer the trunk again. It finds no net whose name holds
+# brackets (CTS-0056), so the gated nets are renamed first. The output register's gates
+# drive their 16 registers directly, because a buffer there would add to the lead of the
+# gate's clock over its registers, which the gate's enable, timed from eg_ready, pays.
+set direct_limit 16
+set gated_count 0
 foreach inst [$block getInsts] {
   if { [string match ICG* [[$inst getMaster] getName]] } {
     set gated [[$inst findITerm GCLK] getNet]
-    $gated rename gated_clock_[llength $tree_nets]
-    lappend tree_nets [$gated getName]
+    $gated rename gated_clock_$gated_count
+    incr gated_count
+    if { [llength [$gated getITerms]] - 1 > $direct_limit } {
+      lappend tree_nets [$gated getName]
+    }
   }
 }
 lappend tree_nets [[[$block findBTerm pclk] getNet] getName]
