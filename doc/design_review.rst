@@ -337,3 +337,49 @@ egress is the one of release 1.0. The findings below stand for the next attempt.
      - low
      - The comment says so.
      - none (comment only)
+
+Review of the egress output gates
+---------------------------------
+
+A fourth change after freeze put the 256 output data registers behind 16 clock gates of 16 bits each, with
+the output register's free condition as their enable, because flat timing of run 027 missed setup on
+``eg_ready`` into those registers. It was reviewed by a reviewer who had only the requirements, the plan and
+the change. The review simulated the old and new module side by side for 200,000 random cycles in Icarus
+and 50,000 in Verilator, with resets in mid-traffic, an unknown ``eg_ready`` before reset and an access in
+the first cycle after reset, and found every port equal in every cycle, unknown bits included. It found
+nothing in the gate's enable hold or in scan shift. Our own proof (``make egress-equivalence``, k-induction
+at the full width) passes and fails on its bad input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E5
+     - The plan argued for the gates on hold alone. Setup at SS loses the gate's lead over its registers
+       and the gate's setup time, against one register's setup time before, and the plan gave neither.
+     - medium
+     - The budget table gives both, from run 032 (lead 39 to 45 ps at SS, gate setup about 54 ps). At global
+       route the top's own timing of ``eg_ready`` into the gates reads +16.1 ps at SS, against -5.6 ps into
+       the old registers on run 027's top at the same stage.
+     - ``make egress-window`` at the tree and at global route (run 032); top sign-off ``slack`` and flat
+       timing once the change is routed (not run yet)
+   * - E6
+     - The clocking section had no rule for the new gates. A buffer on a gated net would add to the lead,
+       and a gate balanced as a sink would clock its registers late by the lead.
+     - medium
+     - ``flow/oxpecker_lfa/cts_prepare.tcl`` keeps gated nets of 16 registers or fewer away from the tree
+       builder, and the balance step already aims the registers behind each gate, not the gate, at the
+       common latency. The plan's clocking section says so. The port register skew check covers the 264
+       output registers.
+     - lead and slack in ``make egress-window`` (run 032); ``port_skew`` in the top's sign-off (not run yet)
+   * - E7
+     - The plan's freeze list still said three changes, and that the output data bits lost their
+       ``eg_ready`` enables in run 022.
+     - low
+     - The freeze list names the fourth change and words the run 022 entry as it was.
+     - document review against the RTL

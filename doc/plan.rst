@@ -188,6 +188,13 @@ every partition edge see the same mean arrival. Each partition builds its own tr
 target. The SRAM clock pins hang on the lane's register tree about 60 ps early, because the SRAM's 50 ps hold
 time would otherwise cost several hold buffers on each of its 264 inputs.
 
+Clock gates come in two kinds at the top. The FIFO's entry gates and the slice gate each drive a tree of
+263 registers, and the tree builder buffers their gated nets. The 16 gates of the egress output register
+drive their 16 registers each with no buffer, so that the gate's clock leads its registers only by the
+gate's own delay. The top's balance step then delays each gate's clock pin until its registers reach the
+common latency of the other groups, so the output registers are clocked with ``eg_valid``, ``eg_bytes`` and
+``eg_last``, and the port register skew check covers all 264 of them.
+
 Size
 ----
 
@@ -474,6 +481,10 @@ Budgets
    * - egress outputs and ``eg_ready``
      - 624 ps outside, 930.6 - 624 = 306.6 ps inside for the north-edge registers, counted from the mean clock
        arrival
+   * - ``eg_ready`` into an output gate's enable
+     - 306.6 ps less the gate's lead over its registers (39 to 45 ps at SS, 21 to 25 ps at FF, run 032) and
+       the gate's setup time (about 54 ps at SS), so about 210 ps before on-chip variation. Hold at FF gains
+       the lead and the gate's hold time of about -11 ps.
    * - APB
      - 5 ns outside of 10 ns
    * - scan ports in shift
