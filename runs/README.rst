@@ -568,3 +568,12 @@ OpenROAD's design area (cells and macros over the core).
      - not run
      - not run
      - not run
+   * - 032
+     - oxpecker_lfa
+     - output data registers behind 16 clock gates, on release 1.1's partitions, to global route only; ``eg_ready`` +16.1 ps into a gate (run 027's top at the same stage -5.6 ps)
+     - +16.1 (``eg_ready``, global route)
+     - not read
+     - -9.0 (FF, ``output_taken``, before the post-route repair)
+     - 0
+     - not run
+     - 156,518

@@ -13,7 +13,10 @@ from a clean checkout in an empty build folder. It gives SIGNOFF PASS at every l
 --release` passes at every level. Flat timing across all levels, one of the project's own checks,
 misses setup by 5.7 ps at SS on `eg_ready` into the egress output registers, and that is the one open item
 in `signoff/pending`. Release 1.1 has release 1.0's RTL and layout (run 031 rebuilt run 027's netlists and
-routes unchanged). The figures below are those of run 031.
+routes unchanged). The figures below are those of run 031. Since the release, main carries a fourth
+egress structure aimed at that miss, the output data registers behind 16 clock gates (run 032). Estimated
+to global route it gains about 21 ps in the top's own setup from `eg_ready`, but it has not yet been
+routed or signed off, and no figure below rests on it.
 
 ## Targets and results
 
@@ -51,7 +54,7 @@ Liberty and are estimates.
 ## Release 1.1
 
 Release 1.1 is commit 7bbea09, tagged `v1.1`. This note and run 031's records came after it, in commits that
-change no file the build reads. The release contains the RTL and testbench, the constraints of both modes,
+change no file the build reads. The egress output gates of run 032 were merged after them (see Status). The release contains the RTL and testbench, the constraints of both modes,
 the flow of every level with its post-route repair, the sign-off configurations with the specification's
 corrected aspect goals, the mutant proofs of `make formal`, the integration notes (`doc/integration.rst`)
 and the bank read table (`doc/read_table.rst`). The hand-off views are built from it by `make handoff` and
@@ -110,7 +113,12 @@ Open:
   about 8 ps later at SS. Runs 022, 024 and 026 tried the load enables, hold mends at the gate input, delay
   cells on the egress clock branch and pads ahead of it. Runs 029 and 030 replaced the skid and output
   registers by two output banks (`runs/029_egress_banks.rst`, review E1 to E4), whose select then missed
-  output setup at the top's own sign-off, and they were taken out again.
+  output setup at the top's own sign-off, and they were taken out again. Run 032 put the 256 output data
+  registers behind 16 clock gates, so that `eg_ready` reaches each by one path, into a gate
+  (`runs/032_egress_gates.rst`, review E5 to E7). Estimated to global route on release 1.1's partitions,
+  the top's own setup from `eg_ready` went from -5.6 to +16.1 ps, with hold and the outputs as before. The
+  change is on main after release 1.1 (commit 240a178). It has not been routed, repaired or signed off, and
+  flat timing has not run on it.
 - Mutants lane 12 and top 4 (two mutations of one row-assembly mask comparison) are neither caught nor
   proved. They leave stale bytes after a block's last byte in its last encoded row, which reach the lane's
   `rd_data` and which the packer's funnel overwrites with the checksum word. The sign-off's own mutant check
@@ -126,7 +134,7 @@ project's sign-off. Python packages are in `model/requirements.txt`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (`.ci/run` installs the Python packages and calls it): model tests, mutant proofs, lock, design, bench, coverage and mutants at every level, the lane through detailed placement with the floorplan and scan check, signoff's early checks on the placed partitions and the synthesized top, and the four-state reset check, side by side under `make -k -j8`; about 17 to 24 minutes on 15 cores |
+| `make ci` | the test command (`.ci/run` installs the Python packages and calls it): model tests, mutant proofs, the egress proof, lock, design, bench, coverage and mutants at every level, the lane through detailed placement with the floorplan and scan check, signoff's early checks on the placed partitions and the synthesized top, and the four-state reset check, side by side under `make -k -j8`; about 17 to 24 minutes on 15 cores |
 | `make place` | all three levels through detailed placement, with the partitions' placed views for the top |
 | `make views` | both partitions to GDS and views, then the top on those views to GDS and views (about 3.6 hours on 15 cores, run 027) |
 | `make signoff` | `make views`, `signoff run` on each partition beside the top's build and on the top after it, the project's own checks and flat timing (about 5 hours on 15 cores, run 027) |
@@ -137,7 +145,8 @@ project's sign-off. Python packages are in `model/requirements.txt`.
 | `make own-checks` | scan flush, four-state reset check, utilization and SLVT share, floorplan check and clock skew |
 | `make flat-timing` | flat timing across all levels and the bank read table in `doc/read_table.rst` |
 | `make pin-sides` | the edge, layers and span of each port group in the top's abstract |
-| `make egress-window` | delays from `eg_ready` to each register it reaches and the worst output slack of the egress, at SS and FF, on `WINDOW_STAGE` (default `3_place`) |
+| `make egress-window` | delays from `eg_ready` to each register or gate it reaches and the worst output slack of the egress, at SS and FF, on `WINDOW_STAGE` (default `3_place`), and from the clock tree on the slack of those paths and each output gate's lead |
+| `make egress-equivalence` | the egress proved equal at its ports to release 1.0's (`tests/cases/egress_frozen/`), about 2 minutes |
 | `make images` | the layout pictures in `doc/images/` |
 | `python3 model/gen_cases.py` | regenerates the test vectors in `tests/cases/` |
 
