@@ -35,7 +35,7 @@ module lfa_bank
   output logic [1:0]        hash_last,
   output logic [1:0][1:0]   hash_index,
 
-  output logic              empty
+  output logic              written
 );
 
   // lane read port register
@@ -60,7 +60,7 @@ module lfa_bank
   logic [1:0]        write_issue;
   logic [1:0][7:0]   write_ring;
   logic [1:0][255:0] write_data;
-  logic [1:0]        copy_empty;
+  logic [1:0]        copy_written;
 
   for (genvar c = 0; c < 2; c++) begin : g_copy
     logic [1:0][255:0] entry_data;
@@ -171,10 +171,10 @@ module lfa_bank
     assign hash_first[c] = entry_first[hash_pointer];
     assign hash_last[c] = entry_last[hash_pointer];
     assign hash_index[c] = entry_index[hash_pointer];
-    assign copy_empty[c] = write_pending == 2'b00 && hash_pending == 2'b00;
+    assign copy_written[c] = write_pending == 2'b00;
   end
 
-  assign empty = copy_empty[0] && copy_empty[1];
+  assign written = copy_written[0] && copy_written[1];
 
   // macros, with address and enables registered at the foot of each spine
   logic [7:0]         macro_select;

@@ -125,7 +125,7 @@ module lfa_lane
   logic [1:0][7:0]   row_ring;
   logic [1:0]        row_first;
   logic [1:0]        fill_index;
-  logic              bank_empty;
+  logic              bank_written;
   logic [1:0]        result_valid;
   logic [1:0][31:0]  result_hash;
   logic [1:0][1:0]   result_index;
@@ -152,7 +152,7 @@ module lfa_lane
     .end_store_raw(end_store_raw),
     .end_frame_end(end_frame_end),
     .end_error(end_error),
-    .bank_empty(bank_empty),
+    .bank_written(bank_written),
     .result_valid(result_valid),
     .result_hash(result_hash),
     .result_index(result_index),
@@ -201,7 +201,7 @@ module lfa_lane
     .hash_first(hash_first),
     .hash_last(hash_last),
     .hash_index(hash_index),
-    .empty(bank_empty)
+    .written(bank_written)
   );
 
   // checksums of the raw and the encoded copy

@@ -113,8 +113,9 @@ module lfa_row_assembly
   assign partial_row = chunk_spill ? spill_row : write_row;
 
   // Completed rows always sit just behind the write row, so the count alone tells whether the write row
-  // and the one after it are free.
-  assign end_gate = !chunk_end || (verdict_valid && !boundary_valid);
+  // and the one after it are free. A block's last chunk can be taken in the cycle that the block before
+  // hands over its end record.
+  assign end_gate = !chunk_end || (verdict_valid && (!boundary_valid || (end_valid && end_ready)));
   assign ring_gate = discard || ((!write || room_one) && (!chunk_spill || room_two));
   assign chunk_ready = end_gate && ring_gate;
   assign accept = chunk_valid && chunk_ready;

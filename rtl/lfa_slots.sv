@@ -25,7 +25,7 @@ module lfa_slots
   input  logic             end_store_raw,
   input  logic             end_frame_end,
   input  logic             end_error,
-  input  logic             bank_empty,
+  input  logic             bank_written,
 
   // checksums
   input  logic [1:0]       result_valid,
@@ -52,6 +52,7 @@ module lfa_slots
   logic [1:0]  checksum_done [DESC_DEPTH];
   logic        encoded_complete [DESC_DEPTH];
   logic        closed [DESC_DEPTH];
+  logic        stored [DESC_DEPTH];
   logic [12:0] raw_size [DESC_DEPTH];
   logic [12:0] enc_size [DESC_DEPTH];
   logic        store_raw [DESC_DEPTH];
@@ -75,14 +76,15 @@ module lfa_slots
   assign open_block = !filling && push != 2'b00;
   assign end_transfer = end_valid && end_ready;
 
-  // The end record waits for both row buffers to drain, so every row of the block
-  // has been written and hashed when the descriptor closes.
-  assign end_ready = filling && bank_empty;
+  // The end record is taken as soon as the block's rows are in the bank, and the next
+  // block fills while they are written and hashed. A block's checksums come back with
+  // its entry index, so a short block never waits for the checksum of the block before.
+  assign end_ready = filling;
 
   // A block becomes READY only once every checksum started for it is final, even
   // the encoded one of a block stored raw. A late result could otherwise land in the
   // entry after it has been released and reused.
-  assign head_ready = count != 3'd0 && closed[head] && checksum_done[head][0]
+  assign head_ready = count != 3'd0 && closed[head] && stored[head] && checksum_done[head][0]
                       && (checksum_done[head][1] || !encoded_complete[head]);
   assign release_block = rel_valid && head_ready;
 
@@ -168,10 +170,14 @@ module lfa_slots
     for (int e = 0; e < DESC_DEPTH; e++) begin
       if (open_block && tail == 2'(e)) begin
         closed[e] <= 1'b0;
+        stored[e] <= 1'b0;
         encoded_complete[e] <= push[1] && encoded_last;
       end else begin
         if (end_transfer && tail == 2'(e)) begin
           closed[e] <= 1'b1;
+        end
+        if ((closed[e] || (end_transfer && tail == 2'(e))) && bank_written) begin
+          stored[e] <= 1'b1;
         end
         if (push[1] && encoded_last && tail == 2'(e)) begin
           encoded_complete[e] <= 1'b1;

@@ -1,9 +1,11 @@
 // Streaming xxHash32 (seed 0) over the rows of one copy of a block.
 // A row is taken 8 bytes a cycle, and its two words go to two round pipelines. Each
 // pipeline serves two of the four accumulators on alternate cycles, so an accumulator
-// gets a word every second cycle and its round has two cycles. After the last row the
-// accumulators are merged with the length, and a small sequencer runs the tail rounds
-// and the avalanche and returns the checksum with the block's descriptor index.
+// gets a word every second cycle and its round has two cycles. The last row hands the
+// block to an entry register, where the accumulators are merged with the length, and a
+// small sequencer then runs the tail rounds and the avalanche and returns the checksum
+// with the block's descriptor index. The entry frees the accumulators at once, so the
+// next block's rows go on while the sequencer still works on the block before.
 module lfa_xxhash
   import lfa_pkg::*;
 (
@@ -251,7 +253,7 @@ module lfa_xxhash
 
   // row control
   logic       pipes_empty;
-  logic       final_idle;
+  logic       entry_free;
   logic [2:0] chunk;
   logic [2:0] row_chunks;
   logic       issue;
@@ -269,7 +271,7 @@ module lfa_xxhash
   assign issue = row_valid && chunk != row_chunks && (!row_first || chunk != 3'd0 || pipes_empty);
   assign block_start = issue && row_first && chunk == 3'd0;
   assign row_done = issue && !row_last && chunk == 3'd3;
-  assign handover = row_valid && row_last && chunk == row_chunks && pipes_empty && final_idle;
+  assign handover = row_valid && row_last && chunk == row_chunks && pipes_empty && entry_free;
   assign row_ready = row_done || handover;
 
   always_ff @(posedge clk) begin
@@ -299,8 +301,8 @@ module lfa_xxhash
 
   // The accumulators stay in carry-save form, which leaves one adder in the two-cycle
   // round. At the end of a long block two resolve passes with a zero word send each
-  // accumulator through that adder once more, and the finalizer takes rotl(v, 13)
-  // from the pipeline instead of adding up the accumulators itself.
+  // accumulator through that adder once more, and the entry takes rotl(v, 13) from the
+  // pipeline instead of adding up the accumulators itself.
   assign resolve_first = handover && long_block;
 
   always_ff @(posedge clk) begin
@@ -431,12 +433,94 @@ module lfa_xxhash
     end
   end
 
+  // handover entry
+  typedef enum logic [2:0] {
+    ENTRY_EMPTY,
+    ENTRY_WAIT,
+    ENTRY_FIRST,
+    ENTRY_SECOND,
+    ENTRY_FULL
+  } entry_state_t;
+
+  entry_state_t entry_state;
+  logic         entry_merging;
+  logic         entry_take;
+  logic         final_idle;
+  logic [31:0]  entry_sum;
+  logic [31:0]  entry_carry;
+  logic [119:0] entry_tail;
+  logic [1:0]   entry_words;
+  logic [1:0]   entry_bytes;
+  logic [1:0]   entry_index;
+
+  assign entry_free = entry_state == ENTRY_EMPTY;
+  assign entry_merging = entry_state == ENTRY_FIRST || entry_state == ENTRY_SECOND;
+  assign entry_take = entry_state == ENTRY_FULL && final_idle;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_state <= ENTRY_EMPTY;
+    end else begin
+      case (entry_state)
+        ENTRY_EMPTY: begin
+          if (resolve_first) begin
+            entry_state <= ENTRY_WAIT;
+          end else if (handover) begin
+            entry_state <= ENTRY_FULL;
+          end
+        end
+        ENTRY_WAIT: entry_state <= ENTRY_FIRST;
+        ENTRY_FIRST: entry_state <= ENTRY_SECOND;
+        ENTRY_SECOND: entry_state <= ENTRY_FULL;
+        default: begin
+          if (final_idle) begin
+            entry_state <= ENTRY_EMPTY;
+          end
+        end
+      endcase
+    end
+  end
+
+  // The two resolve passes leave the rotated accumulators in the pipeline registers
+  // two and three cycles after the handover, and each merge step adds two of them,
+  // since rotl(v, n) = rotl(rotl(v, 13), n - 13).
+  logic [31:0] merge_term [2];
+  logic [31:0] merge_sum [2];
+  logic [31:0] merge_carry [2];
+
+  assign merge_term[0] = entry_state == ENTRY_FIRST ? rotate_left(rotated[0], 20) : rotate_left(rotated[0], 31);
+  assign merge_term[1] = entry_state == ENTRY_FIRST ? rotate_left(rotated[1], 26) : rotate_left(rotated[1], 5);
+  assign merge_sum[0] = csa_sum(entry_sum, entry_carry, merge_term[0]);
+  assign merge_carry[0] = csa_carry(entry_sum, entry_carry, merge_term[0]);
+  assign merge_sum[1] = csa_sum(merge_sum[0], merge_carry[0], merge_term[1]);
+  assign merge_carry[1] = csa_carry(merge_sum[0], merge_carry[0], merge_term[1]);
+
+  logic entry_clk;
+
+  lfa_clock_gate u_entry_gate (
+    .clk(clk),
+    .enable(handover || entry_merging),
+    .test_enable(scan_en),
+    .gated_clk(entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    if (entry_merging) begin
+      entry_sum <= merge_sum[1];
+      entry_carry <= merge_carry[1];
+    end else begin
+      entry_sum <= long_block ? 32'd0 : PRIME32_5;
+      entry_carry <= 32'(final_length);
+      entry_tail <= row_bytes[4] ? row_data[247:128] : row_data[119:0];
+      entry_words <= row_bytes[3:2];
+      entry_bytes <= row_bytes[1:0];
+      entry_index <= row_index;
+    end
+  end
+
   // tail rounds and avalanche
-  typedef enum logic [3:0] {
+  typedef enum logic [2:0] {
     FINAL_IDLE,
-    MERGE_WAIT,
-    MERGE_FIRST,
-    MERGE_SECOND,
     FINAL_NEXT,
     FINAL_MULTIPLY,
     WORD_ADD,
@@ -471,21 +555,8 @@ module lfa_xxhash
   logic [31:0] step_sum [4];
   logic [31:0] step_carry [4];
 
-  // While merging, two rotated accumulators go in as terms, since
-  // rotl(v, n) = rotl(rotl(v, 13), n - 13).
-  logic        merging;
-  logic [31:0] merge_term [2];
-
-  assign merging = final_state == MERGE_FIRST || final_state == MERGE_SECOND;
-  assign merge_term[0] = final_state == MERGE_FIRST ? rotate_left(rotated[0], 20) : rotate_left(rotated[0], 31);
-  assign merge_term[1] = final_state == MERGE_FIRST ? rotate_left(rotated[1], 26) : rotate_left(rotated[1], 5);
-
   for (genvar b = 0; b < 4; b++) begin : g_step_term
-    if (b < 2) begin : g_merge
-      assign step_term[b] = merging ? merge_term[b] : (multiplier[b] ? multiplicand << b : 32'd0);
-    end else begin : g_multiply
-      assign step_term[b] = !merging && multiplier[b] ? multiplicand << b : 32'd0;
-    end
+    assign step_term[b] = multiplier[b] ? multiplicand << b : 32'd0;
   end
 
   assign step_sum[0] = csa_sum(partial_sum, partial_carry, step_term[0]);
@@ -503,15 +574,10 @@ module lfa_xxhash
     end else begin
       case (final_state)
         FINAL_IDLE: begin
-          if (resolve_first) begin
-            final_state <= MERGE_WAIT;
-          end else if (handover) begin
+          if (entry_take) begin
             final_state <= FINAL_NEXT;
           end
         end
-        MERGE_WAIT: final_state <= MERGE_FIRST;
-        MERGE_FIRST: final_state <= MERGE_SECOND;
-        MERGE_SECOND: final_state <= FINAL_NEXT;
         FINAL_NEXT: final_state <= FINAL_MULTIPLY;
         FINAL_MULTIPLY: begin
           if (multiplier[31:4] == 28'd0) begin
@@ -549,7 +615,7 @@ module lfa_xxhash
 
   lfa_clock_gate u_final_gate (
     .clk(clk),
-    .enable(handover || !final_idle),
+    .enable(entry_take || !final_idle),
     .test_enable(scan_en),
     .gated_clk(final_clk)
   );
@@ -557,12 +623,12 @@ module lfa_xxhash
   always_ff @(posedge final_clk) begin
     case (final_state)
       FINAL_IDLE: begin
-        partial_sum <= long_block ? 32'd0 : PRIME32_5;
-        partial_carry <= 32'(final_length);
-        tail <= row_bytes[4] ? row_data[247:128] : row_data[119:0];
-        tail_words <= row_bytes[3:2];
-        tail_bytes <= row_bytes[1:0];
-        final_index <= row_index;
+        partial_sum <= entry_sum;
+        partial_carry <= entry_carry;
+        tail <= entry_tail;
+        tail_words <= entry_words;
+        tail_bytes <= entry_bytes;
+        final_index <= entry_index;
       end
       FINAL_NEXT: begin
         if (tail_words != 2'd0) begin
@@ -577,10 +643,6 @@ module lfa_xxhash
           multiplicand <= total ^ (total >> 15);
           multiplier <= PRIME32_2;
         end
-      end
-      MERGE_FIRST, MERGE_SECOND: begin
-        partial_sum <= step_sum[3];
-        partial_carry <= step_carry[3];
       end
       FINAL_MULTIPLY: begin
         partial_sum <= step_sum[3];
