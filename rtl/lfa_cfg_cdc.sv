@@ -1,7 +1,9 @@
 // Configuration crossing from pclk to clk. The APB side copies CONFIG and DICT_ID into a hold register and
 // raises a request, and the core loads the held bits once the synchronized request is high and answers with
 // an acknowledge (four-phase). A write during a copy marks the configuration dirty, and a further copy
-// follows once the handshake has returned to idle. After every core reset the core asks for a copy by need.
+// follows once the handshake has returned to idle. After every core reset the core asks for a copy by need,
+// and it answers only once it has seen the request low, because the reset cleared its acknowledge without the
+// APB side knowing. The APB side withdraws a request that is still unanswered and copies again.
 module lfa_cfg_cdc (
   input  logic pclk,
   input  logic apb_reset_n,
@@ -23,9 +25,11 @@ module lfa_cfg_cdc (
   logic request;
   logic acknowledge;
   logic need;
+  logic armed;
   logic request_sync;
   logic acknowledge_sync;
   logic need_sync;
+  logic armed_sync;
 
   // APB side
   lfa_sync #(
@@ -48,10 +52,20 @@ module lfa_cfg_cdc (
     .q(need_sync)
   );
 
+  lfa_sync #(
+    .WIDTH(1),
+    .RESET_VALUE(1'b0)
+  ) u_sync_armed (
+    .clk(pclk),
+    .rst_n(apb_reset_n),
+    .d(armed),
+    .q(armed_sync)
+  );
+
   logic dirty;
   logic start_copy;
   logic [34:0] hold_config;
-  assign start_copy = !request && !acknowledge_sync && (dirty || need_sync);
+  assign start_copy = !request && !acknowledge_sync && armed_sync && (dirty || need_sync);
 
   // The hold register has no reset, because the core reads it only while the request is high.
   always_ff @(posedge pclk) begin
@@ -68,7 +82,7 @@ module lfa_cfg_cdc (
     end else begin
       if (start_copy) begin
         request <= 1'b1;
-      end else if (acknowledge_sync) begin
+      end else if (acknowledge_sync || !armed_sync) begin
         request <= 1'b0;
       end
       if (start_copy) begin
@@ -82,9 +96,10 @@ module lfa_cfg_cdc (
   assign apb_config_busy = dirty || need_sync || (request && !acknowledge_sync);
 
   // core side
+  // The request synchronizer resets high, so that its reset value never arms the core.
   lfa_sync #(
     .WIDTH(1),
-    .RESET_VALUE(1'b0)
+    .RESET_VALUE(1'b1)
   ) u_sync_request (
     .clk(clk),
     .rst_n(core_reset_n),
@@ -92,11 +107,12 @@ module lfa_cfg_cdc (
     .q(request_sync)
   );
 
-  assign config_load = request_sync && !acknowledge;
+  assign config_load = request_sync && !acknowledge && armed;
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
       acknowledge <= 1'b0;
+      armed <= 1'b0;
       need <= 1'b1;
       ingest_en <= 1'b0;
       dict_enable <= 1'b0;
@@ -110,6 +126,9 @@ module lfa_cfg_cdc (
         {dict_id, block_max, dict_enable} <= hold_config;
       end else if (!request_sync) begin
         acknowledge <= 1'b0;
+      end
+      if (!request_sync) begin
+        armed <= 1'b1;
       end
     end
   end

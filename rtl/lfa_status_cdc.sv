@@ -2,6 +2,8 @@
 // the APB side keeps a four-phase snapshot handshake running. At each request the core hands over what it
 // has collected since the last one and starts again from zero. The APB side reads the snapshot registers
 // only in the cycle it sees the synchronized acknowledge, and the core leaves them alone until then.
+// A core reset clears the acknowledge without the APB side knowing, so after it the core answers only once
+// it has seen the request low, and the APB side withdraws a request that is still unanswered.
 module lfa_status_cdc
   import lfa_pkg::*;
 (
@@ -19,8 +21,10 @@ module lfa_status_cdc
 
   logic request;
   logic acknowledge;
+  logic armed;
   logic request_sync;
   logic acknowledge_sync;
+  logic armed_sync;
 
   // lane status edge registers
   logic [NUM_LANES-1:0] seq_error_q;
@@ -33,9 +37,10 @@ module lfa_status_cdc
   end
 
   // core side
+  // The request synchronizer resets high, so that its reset value never arms the core.
   lfa_sync #(
     .WIDTH(1),
-    .RESET_VALUE(1'b0)
+    .RESET_VALUE(1'b1)
   ) u_sync_request (
     .clk(clk),
     .rst_n(core_reset_n),
@@ -50,11 +55,12 @@ module lfa_status_cdc
   logic [15:0] frames_low;
   logic [15:0] frames_high;
   logic low_wrap;
-  assign capture = request_sync && !acknowledge;
+  assign capture = request_sync && !acknowledge && armed;
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
       acknowledge <= 1'b0;
+      armed <= 1'b0;
       error_events <= '0;
       frames_low <= '0;
       frames_high <= '0;
@@ -64,6 +70,9 @@ module lfa_status_cdc
         acknowledge <= 1'b1;
       end else if (!request_sync) begin
         acknowledge <= 1'b0;
+      end
+      if (!request_sync) begin
+        armed <= 1'b1;
       end
 
       error_events <= (capture ? '0 : error_events) | seq_error_q;
@@ -103,12 +112,22 @@ module lfa_status_cdc
     .q(acknowledge_sync)
   );
 
+  lfa_sync #(
+    .WIDTH(1),
+    .RESET_VALUE(1'b0)
+  ) u_sync_armed (
+    .clk(pclk),
+    .rst_n(apb_reset_n),
+    .d(armed),
+    .q(armed_sync)
+  );
+
   always_ff @(posedge pclk) begin
     if (!apb_reset_n) begin
       request <= 1'b0;
-    end else if (!request && !acknowledge_sync) begin
+    end else if (!request && !acknowledge_sync && armed_sync) begin
       request <= 1'b1;
-    end else if (request && acknowledge_sync) begin
+    end else if (request && (acknowledge_sync || !armed_sync)) begin
       request <= 1'b0;
     end
   end

@@ -220,7 +220,7 @@ reason = "each reset pin reaches only its own two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_cdc.request", "u_cfg_cdc.acknowledge", "u_cfg_cdc.need", "u_status_cdc.request", "u_status_cdc.acknowledge"]
+from = ["u_cfg_cdc.request", "u_cfg_cdc.acknowledge", "u_cfg_cdc.need", "u_cfg_cdc.armed", "u_status_cdc.request", "u_status_cdc.acknowledge", "u_status_cdc.armed"]
 gated_by = ["core_reset_n", "apb_reset_n"]
 reason = "four-phase handshakes of the configuration copy and the status snapshot, each through an lfa_sync, whose stages take the synchronous reset of their own domain"
 
