@@ -266,6 +266,11 @@ scan-flush:
 xcheck:
 	tests/xcheck/run.sh
 
+# unit testbenches of the status and configuration crossings, swept over core resets
+.PHONY: cdc-bench
+cdc-bench:
+	tests/cdc/run.sh --work $(BUILD_DIR)/cdc_bench
+
 # the egress against its frozen copy of release 1.0, at its ports
 .PHONY: egress-equivalence
 egress-equivalence:
@@ -324,7 +329,7 @@ CI_PACKER_JOBS ?= 3
 .PHONY: ci ci-model ci-function ci-lane ci-packer ci-views ci-early $(addprefix ci-function-,$(LEVELS)) \
 	$(addprefix ci-early-,$(LEVELS))
 
-ci: ci-model xcheck formal egress-equivalence ci-function ci-early
+ci: ci-model xcheck formal egress-equivalence cdc-bench ci-function ci-early
 
 ci-model:
 	$(PYTHON) -m pytest -q model
