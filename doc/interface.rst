@@ -188,17 +188,17 @@ holds:
 * the encoded size would pass 4096 bytes;
 * the block broke a sequence rule.
 
-When a block breaks a sequence rule, the lane drains each stream up to its own last flag, keeps the raw bytes
-up to ``raw_last`` (at most 4096), stores them raw, and sets the port's error bit in STATUS. Every literal
-copy and match skip stops at ``raw_last``. A block that reaches 4096 raw bytes without ``raw_last`` is closed at
-4096 bytes, and the raw bytes that follow up to ``raw_last`` are dropped. The block's frame end is always the
-``raw_frame_end`` of its ``raw_last`` beat. Each stored block stays a valid LZ4 block whatever the matcher
-sends.
+When a block breaks a sequence rule, the lane drains each stream up to its own last flag, keeps the raw bytes up
+to ``raw_last`` (at most 4096), stores them raw, and sets the port's error bit in STATUS. Every literal copy and
+match skip stops at ``raw_last``. A block that reaches 4096 raw bytes without ``raw_last`` breaks a rule and is
+closed at 4096 bytes, and the raw bytes that follow up to ``raw_last`` are dropped. The block's frame end is
+always the ``raw_frame_end`` of its ``raw_last`` beat. Each stored block stays a valid LZ4 block whatever the
+matcher sends.
 
 The lane takes 8 bytes from every beat except a ``raw_last`` beat with ``raw_bytes`` of 1 to 8, which gives
-``raw_bytes`` bytes. A beat with ``raw_bytes`` outside the rules therefore still gives 8 bytes, and the block
-breaks a rule.
-``raw_frame_end`` on a beat without ``raw_last`` is ignored, and so are data bytes at and above ``raw_bytes``.
+``raw_bytes`` bytes, and its data bytes at and above ``raw_bytes`` are ignored. A beat without ``raw_last`` gives
+its 8 data bytes as driven. A beat with ``raw_bytes`` outside the rules therefore still gives 8 bytes, and the
+block breaks a rule. ``raw_frame_end`` on a beat without ``raw_last`` is ignored.
 The lane pairs its n-th block on the raw stream (up to the n-th ``raw_last``) with its n-th group of sequences
 (up to the n-th ``seq_last``), so a rule broken on one stream never shifts the blocks that follow.
 
@@ -260,10 +260,16 @@ Bytes of ``eg_data`` at and above ``eg_bytes`` are zero. The next frame starts i
 Throughput
 ~~~~~~~~~~
 
-The engine accepts 24 raw bytes per cycle in steady state for frames of 4096 bytes and more, when the sequences
-cover at least 6 raw bytes each on average and the egress is ready. Each matcher port accepts at most one
-sequence and 8 raw bytes per cycle, so a stream of 4-byte matches is limited to 16 bytes per cycle. The egress
-carries up to 32 bytes per cycle, which covers incompressible 4096-byte blocks (4104 bytes every 171 cycles).
+The engine accepts 24 raw bytes per cycle in steady state for frames of 4096 bytes and more when the sequences
+cover at least 6 raw bytes each on average, every port's turn holds the same raw bytes and the egress is ready.
+Frames of whole 4096-byte blocks give equal turns, and so do frames of one 4096-byte block and a short one. Each
+matcher port accepts at most one sequence and 8 raw bytes per cycle, so a stream of 4-byte matches is limited to
+16 bytes per cycle. A lane takes one cycle for each sequence whose encoding holds at most 16 bytes and 8
+literals, and at most one more cycle for each block. Where turns differ, the lane with the largest turn sets the
+pace, and the rate is about 24 times the mean turn over the largest. At 6 bytes a sequence, 9000-byte frames
+(blocks of 4096, 4096 and 808 bytes, turns of 4904 and 4096 bytes) run at 22.0 raw bytes per cycle, and
+10240-byte frames (4096, 4096 and 2048 bytes, turns of 6144 and 4096) at 20.0. The egress carries up to 32 bytes
+per cycle, which covers incompressible 4096-byte blocks (4104 bytes every 171 cycles).
 
 Registers
 ---------
@@ -304,7 +310,8 @@ outside read access phases.
      - 0x00000000
      - bits 3:0 ERROR, one sticky bit a matcher port, write 1 to clear; bit 8 CONFIG_BUSY (RO), a copy of the
        configuration to the core is in flight or pending. After either reset CONFIG_BUSY reads 1 until the
-       reset copy has reached the core
+       copy that follows the reset has reached the core. For a core reset this holds in every read that
+       completes at the fifth pclk edge after ``rst_n`` falls or later
    * - 0x010
      - FRAME_COUNT
      - RO
@@ -319,19 +326,24 @@ four-phase request and acknowledge handshake that carries all 35 bits, held stab
 A write while a copy is in flight marks the configuration dirty, and another copy follows when the first one
 ends, so the core always ends up with the last values written. A write in the same cycle as a copy starts
 leaves that copy with the old values and the configuration dirty. CONFIG_BUSY reads 1 from the write until the
-core has acknowledged the last copy. The core computes the header checksum each time a copy arrives, which
-takes 67 clk edges without a dictionary ID and 89 with one, and starts no frame until it is ready.
+core has acknowledged the last copy. With ``clk`` running and no reset between, it reads 0 in every read that
+completes at the tenth pclk edge after the last write or later. The core computes the header checksum each time
+a copy arrives, which takes 67 clk edges without a dictionary ID and 89 with one, and starts no frame until it
+is ready.
 
 Status snapshot
 ~~~~~~~~~~~~~~~
 
 The core keeps an error event bit for each port and a count of the frames sent since the last snapshot. The
-APB domain takes a snapshot continuously through a four-phase handshake. Each snapshot ORs the captured error
-events into STATUS.ERROR and adds the captured frames to FRAME_COUNT, and the core clears what it handed over.
-FRAME_COUNT therefore keeps its value through a core reset and returns to 0 only with ``presetn``. The frames
-and error events of a snapshot in flight when the core resets may be lost. A write of 1 to an ERROR bit in the same pclk
-cycle as a snapshot that sets that bit leaves the bit set, so an event is never lost. A snapshot takes some tens
-of core cycles, so STATUS and FRAME_COUNT lag the core by that much.
+APB domain takes a snapshot every 6 pclk cycles through a four-phase handshake. Each snapshot ORs the captured
+error events into STATUS.ERROR and adds the captured frames to FRAME_COUNT, and the core clears what it handed
+over. FRAME_COUNT therefore keeps its value through a core reset and returns to 0 only with ``presetn``.
+
+With no reset between, STATUS and FRAME_COUNT show an event in every read that completes at the eleventh pclk
+edge after it or later. The event of a frame is the ``clk`` edge at which its last word leaves the egress. A lane
+raises a broken block's error event before the packer can read the block, so STATUS.ERROR shows it no later than
+FRAME_COUNT counts the block's frame. A write of 1 to an ERROR bit in the same pclk cycle as a snapshot that sets
+that bit leaves the bit set, so an event is never lost.
 
 Resets
 ------
@@ -354,7 +366,9 @@ including a partly sent frame. The matchers are reset with the core, so both sid
 The APB registers keep their values. After the reset the core asks the APB domain for a full copy of the
 configuration and holds every matcher ready output low until the copy has arrived, so the first frame after a
 core reset always uses the programmed configuration. Error events and frames that the core had not yet handed
-to a snapshot are lost.
+to a snapshot are lost, and so may be those of a snapshot in flight. After a core reset the core answers a copy
+or snapshot request only once it has seen the request low, so no request is answered twice. A request that the
+core has not answered before its reset is withdrawn and raised again.
 
 APB reset
 ~~~~~~~~~
@@ -365,7 +379,9 @@ at the third ``pclk`` edge that samples it high, so the first transfer after an 
 states. A transfer that completes at P1 to P3 may be
 lost. An APB reset alone returns every register to its reset value and then sends a copy of the reset
 configuration to the core, which uses it from the first HEADER command issued after that copy's header checksum
-is ready. The core keeps running, and the matchers are not held.
+is ready. The core keeps running, and the matchers are not held. FRAME_COUNT and STATUS.ERROR count again from
+P3. Frames and error events between the sixth ``pclk`` edge before P3 and P3 may or may not be counted, earlier
+ones are not, and every later one is.
 
 Where requests meet
 -------------------
@@ -391,7 +407,10 @@ Where requests meet
      - It stops issuing row reads and inserted fields, and carries on when a credit returns. Rows already in
        the read pipeline always have room.
    * - A matcher offers a block while the lane holds four blocks or its rows are full
-     - The lane's ready outputs stay low until the packer releases a block.
+     - The lane still takes up to 144 raw bytes beyond those in its raw rows, and up to 51 sequences beyond
+       those whose bytes are in its encoded rows, not counting the sequences that it drains from a block that
+       breaks a rule. While only one copy's rows are full, the other copy goes on taking rows of the block
+       being written. Then the lane's ready outputs stay low until the packer releases a block.
 
 Scan
 ----

@@ -22,11 +22,17 @@ to 32 bytes a cycle. An incompressible block leaves as 4104 bytes (size word, da
 4104 / 171 = 24.0 bytes a cycle, and the packer spends 128 + 2 = 130 of the 171 cycles on it.
 
 The engine reaches 24 raw bytes a cycle for frames of 4096 bytes and more when the sequences cover at least 6
-raw bytes each on average. Each lane handles one sequence a cycle, so four lanes at 6 bytes a sequence give
-exactly 24. Shorter sequences lower the rate in proportion: 4-byte matches alone give 16. Frames below about
-1 KB go slower, because a turn of short frames holds more blocks than the four that a lane can keep, and the
-packer spends inputs on every block's fields and every frame's header and end mark. A throughput model (not a
-bench run) gives about 15 raw bytes a cycle for 600-byte frames and 18 for 800-byte frames.
+raw bytes each on average and every port's turn holds the same raw bytes. Each lane handles one sequence a cycle
+and spends at most one more cycle on each block, so four lanes at 6 bytes a sequence give 24 only when each gets
+a quarter of the bytes. Frames of whole 4096-byte blocks, or of one 4096-byte block and a short one, give equal
+turns, but other frame sizes may not. A 9000-byte frame is cut into blocks of 4096, 4096 and 808 bytes, and the
+dealing rule then gives ports 0 and 2 turns of 4904 bytes and ports 1 and 3 turns of 4096. Lanes 0 and 2 set the
+pace, and the rate drops to 24 x 4500 / 4904 = 22.0. Frames of 10240 bytes (4096, 4096 and 2048) give turns of
+6144 and 4096 bytes and a rate of 24 x 5120 / 6144 = 20.0. Shorter sequences lower the rate in proportion:
+4-byte matches alone give 16. Frames below about 1 KB go slower, because a turn of short frames holds more
+blocks than the four that a lane can keep, and the packer spends inputs on every block's fields and every
+frame's header and end mark. A throughput model (not a bench run) gives about 15 raw bytes a cycle for 600-byte
+frames and 18 for 800-byte frames.
 
 Levels and units
 ----------------
