@@ -5,8 +5,8 @@ import argparse
 import sys
 from pathlib import Path
 
-from lfa_model import (BLOCK_BYTES, NUM_LANES, ROW_BYTES, Block, deal, encode_block, minimum_cycles, raw_beats, run,
-                       turn_bytes)
+from lfa_model import (BLOCK_BYTES, NUM_LANES, ROW_BYTES, Block, ceil_div, deal, encode_block, minimum_cycles,
+                       raw_beats, run, turn_bytes)
 from lfa_seqgen import greedy_sequences, make_data, materialize, new_rng, random_literals
 
 CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -221,17 +221,62 @@ def lane_errors():
     return frames, 0, 0
 
 
+# sequences of the steady-rate cases
+SEQUENCE_BYTES = 6
+NEAR_OFFSET = 64
+
+
+def six_byte_block(rng, size):
+    """Random bytes as sequences of 6 raw bytes, each of 0 to 2 literals and a match at most 64 bytes back.
+
+    The first sequence has one literal, the only byte its match can copy. The last one takes the fewest
+    literals from 8 up that leave a whole number of sequences before them (10 in a 4096-byte block), so
+    the last match always starts at least 12 bytes before the end.
+    """
+    last_literals = 8 + (size - 8) % SEQUENCE_BYTES
+    sequences = [(1, SEQUENCE_BYTES - 1, 1)]
+    position = SEQUENCE_BYTES
+    while position < size - last_literals:
+        literals = rng.randint(0, 2)
+        offset = rng.randint(1, min(NEAR_OFFSET, position + literals))
+        sequences.append((literals, SEQUENCE_BYTES - literals, offset))
+        position += SEQUENCE_BYTES
+    return designed_block(rng, sequences, size)
+
+
+# A multiple of four, so the last frame's short block opens a turn of lane 0, where the next case starts.
+SHORT_FRAMES = 112
+
+
 def short_frames():
+    """4100-byte frames of a 4096-byte block of 6-byte sequences and a block of 4 literals.
+
+    Lane 0 takes the first frame's long block, and every later turn gives a lane one frame's short block
+    and the next frame's long block, 4100 bytes and 683 sequences.
+    """
     rng = new_rng(1005)
-    frames = []
-    for _ in range(8):
-        matches = []
-        position = 0
-        while position + 2 <= BLOCK_BYTES - 12:
-            matches.append((2, 4, rng.randint(1, position + 2)))
-            position += 6
-        frames.append([designed_block(rng, matches, BLOCK_BYTES), literal_block(rng.randbytes(4))])
+    frames = [[six_byte_block(rng, BLOCK_BYTES), literal_block(rng.randbytes(4))] for _ in range(SHORT_FRAMES)]
     return frames, 0, 0
+
+
+# The lanes fill up within the first 15 KB or so, so twelve turns of every lane put the 10% mark of the bench's
+# steady rate past that and leave more than nine turns a lane between its 10% and 90% marks.
+STEADY_TURNS = 12
+
+
+def single_block_frames(seed, size, turns):
+    """Frames of one block of 6-byte sequences, in the given number of whole turns of every lane."""
+    rng = new_rng(seed)
+    frames = ceil_div(BLOCK_BYTES, size) * NUM_LANES * turns
+    return [[six_byte_block(rng, size)] for _ in range(frames)], 0, 0
+
+
+def frames_600():
+    return single_block_frames(1014, 600, STEADY_TURNS)
+
+
+def frames_800():
+    return single_block_frames(1015, 800, STEADY_TURNS)
 
 
 def config():
@@ -386,6 +431,8 @@ CASES = {
     "stalls": stalls,
     "violations": violations,
     "lane_errors": lane_errors,
+    "frames_600": frames_600,
+    "frames_800": frames_800,
     "short_frames": short_frames,
     "config": config,
     "same_lane": same_lane,
@@ -399,7 +446,8 @@ CASES = {
 ERROR_CASES = ("violations", "lane_errors", "beat_counts")
 
 # cases that the bench plays right after another one in the same run, without a reset between them
-FOLLOWS = {"beat_counts": "short_frames", "write_meets_read": "beat_counts", "full_lane": "write_meets_read"}
+FOLLOWS = {"frames_800": "frames_600", "short_frames": "frames_800", "beat_counts": "short_frames",
+           "write_meets_read": "beat_counts", "full_lane": "write_meets_read"}
 
 
 def played_before(name):

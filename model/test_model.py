@@ -136,6 +136,47 @@ def test_folder_compare_sees_change(tmp_path, built_cases):
     assert folder_differences(folder, files) == ["meta.hex: differs"]
 
 
+# steady-rate cases
+
+# raw bytes and sequences of every whole turn
+STEADY_TURNS = {"short_frames": (4100, 683), "frames_600": (4200, 693), "frames_800": (4800, 798)}
+
+
+def dealt_turns(blocks):
+    turns = []
+    turn_size = 0
+    for block in blocks:
+        if turn_size == 0:
+            turns.append([])
+        turns[-1].append(block)
+        turn_size += turn_bytes(block)
+        if turn_size >= 4096:
+            turn_size = 0
+    return turns
+
+
+@pytest.mark.parametrize("name", list(STEADY_TURNS))
+def test_steady_case_turns(built_cases, name):
+    frames, _ = built_cases[name]
+    blocks = gen_cases.flat_blocks(frames)
+    for block in blocks:
+        *matches, last = block.sequences
+        assert last[1] == 0
+        if matches:
+            assert matches[0] == (1, 5, 1)
+            assert all(0 <= literals <= 2 and literals + match == 6 and offset <= 64
+                       for literals, match, offset in matches)
+
+    # short_frames opens with a long block alone and ends with a short one, the others end on lane 3
+    turns = dealt_turns(blocks)
+    if name == "short_frames":
+        turns = turns[1:-1]
+    else:
+        assert len(turns) % 4 == 0
+    shapes = {(sum(len(block.raw) for block in turn), sum(len(block.sequences) for block in turn)) for turn in turns}
+    assert shapes == {STEADY_TURNS[name]}
+
+
 # model units
 
 def test_xxh32_matches_package():

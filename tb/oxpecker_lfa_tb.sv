@@ -1,7 +1,7 @@
 // Top-level self-checking testbench of oxpecker_lfa
 module oxpecker_lfa_tb;
 
-  localparam int ITEMS = 16384;
+  localparam int ITEMS = 32768;
   localparam int WORDS = 16384;
   localparam int FRAMES = 2048;
   localparam int MAX_FAILURES = 20;
@@ -506,6 +506,10 @@ module oxpecker_lfa_tb;
   longint idle_cycles = 0;
   bit traffic_on = 0;
 
+  bit steady_on = 0;
+  longint steady_bytes = 0;
+  longint steady_totals [$];
+
   logic eg_hold_valid = 0;
   logic [262:0] eg_hold_word = '0;
   longint frame_done_cycles [$];
@@ -554,10 +558,12 @@ module oxpecker_lfa_tb;
           last_raw_cycle = cycle;
           last_raw_time = $realtime;
           if (first_egress_cycle >= 0) window_bytes += beat_bytes;
+          if (steady_on) steady_bytes += beat_bytes;
           moved = 1;
         end
         if (seq_valid[k] && seq_ready[k]) moved = 1;
       end
+      if (steady_on && traffic_on) steady_totals.push_back(steady_bytes);
 
       // egress word
       if (eg_valid) begin
@@ -796,6 +802,62 @@ module oxpecker_lfa_tb;
       fail($sformatf("%s: %.2f raw bytes per cycle, below %.2f", case_name, raw_rate, raw_floor));
     if (egress_rate < egress_floor)
       fail($sformatf("%s: %.2f egress bytes per cycle, below %.2f", case_name, egress_rate, egress_floor));
+  endtask
+
+  task automatic steady_start();
+    steady_bytes = 0;
+    steady_totals.delete();
+    steady_on = 1;
+  endtask
+
+  // The steady rate runs from the cycle in which the raw bytes taken since the case started reach 10% of the
+  // case's bytes to the one in which they reach 90%, which leaves out the lanes filling up and draining.
+  // Windows of about 1,000 cycles inside it show how much the rate moves from turn to turn.
+  task automatic check_steady_rate(input real floor);
+    longint total = longint'(meta[13]);
+    int low_cycle = -1;
+    int high_cycle = -1;
+    int span;
+    int windows;
+    int from;
+    int to;
+    real rate;
+    real window_rate;
+    real lowest = 1.0e9;
+    real highest = 0.0;
+
+    steady_on = 0;
+    if (steady_totals.size() == 0 || steady_totals[$] != total) begin
+      fail($sformatf("%s: %0d raw bytes counted for the steady rate, the case sends %0d", case_name,
+                     steady_totals.size() == 0 ? 0 : steady_totals[$], total));
+      return;
+    end
+    foreach (steady_totals[i]) begin
+      if (low_cycle < 0 && 10 * steady_totals[i] >= total) low_cycle = i;
+      if (high_cycle < 0 && 10 * steady_totals[i] >= 9 * total) high_cycle = i;
+    end
+    span = high_cycle - low_cycle;
+    if (span < 1000) begin
+      fail($sformatf("%s: the steady window is %0d cycles, too short to measure", case_name, span));
+      return;
+    end
+    rate = 0.8 * real'(total) / real'(span);
+
+    windows = (span + 500) / 1000;
+    for (int w = 0; w < windows; w++) begin
+      from = low_cycle + w * span / windows;
+      to = low_cycle + (w + 1) * span / windows;
+      window_rate = real'(steady_totals[to] - steady_totals[from]) / real'(to - from);
+      if (window_rate < lowest) lowest = window_rate;
+      if (window_rate > highest) highest = window_rate;
+    end
+
+    $display("%s: steady rate %.3f raw bytes per cycle, 10%% to 90%% of %0d bytes in cycles %0d to %0d of the case",
+             case_name, rate, total, low_cycle, high_cycle);
+    $display("%s: %0d windows of about %0d cycles range from %.2f to %.2f raw bytes per cycle", case_name, windows,
+             span / windows, lowest, highest);
+    if (rate < floor)
+      fail($sformatf("%s: steady rate %.3f raw bytes per cycle, below %.2f", case_name, rate, floor));
   endtask
 
   task automatic print_cycles();
@@ -1071,17 +1133,39 @@ module oxpecker_lfa_tb;
     apb_write(ADDR_STATUS, 32'hF);
   endtask
 
-  // The short_frames run goes on with beat_counts, whose blocks carry raw_bytes fields that count other bytes
-  // than the lane keeps, and then with write_meets_read, where the packer reads a long block of lane 0 while
-  // the lane writes the rows of the next one. Every port of write_meets_read runs at full rate but for a few
-  // gaps on lane 0's raw stream. These let its hash catch up now and then, so that a short last row can
-  // follow a row that waits for a read. It ends with full_lane, during whose first 1,500 cycles eg_ready is
-  // held low, so that lane 0 fills up with blocks and its encoder stops with a long literal run loaded.
+  // In short_frames every turn of a lane holds 683 sequences and two blocks. A lane takes one sequence a cycle
+  // and at most one more cycle a block, so four lanes reach 4 x 4100 / 685 = 23.94 raw bytes per cycle, and
+  // the specification's 4 KB block every 171 cycles gives 23.95. The floor sits a hundredth below the lower.
+  localparam real SHORT_FRAMES_FLOOR = 23.93;
+
+  // The specification gives no rate for frames below 4096 bytes. These floors hold the plan's measured 10.3 and
+  // 12.5 raw bytes per cycle, less a margin, against a design change that slows short frames further.
+  localparam real FRAMES_600_FLOOR = 10.0;
+  localparam real FRAMES_800_FLOOR = 12.0;
+
+  // The short_frames run measures the steady rate of frames of 600 and of 800 bytes, and then of 4100-byte
+  // frames, every port offering a beat and a sequence in every cycle. It goes on with beat_counts, whose
+  // blocks carry raw_bytes fields that count other bytes than the lane keeps, and then with write_meets_read,
+  // where the packer reads a long block of lane 0 while the lane writes the rows of the next one. Every port
+  // of write_meets_read runs at full rate but for a few gaps on lane 0's raw stream. These let its hash catch
+  // up now and then, so that a short last row can follow a row that waits for a read. It ends with
+  // full_lane, during whose first 1,500 cycles eg_ready is held low, so that lane 0 fills up with blocks and
+  // its encoder stops with a long literal run loaded.
   task automatic short_frames_run();
     int frames_so_far;
 
-    plain_run("short_frames", 0, 1);
+    steady_start();
+    plain_run("frames_600", 0, 0);
+    check_steady_rate(FRAMES_600_FLOOR);
     frames_so_far = int'(meta[12]);
+
+    steady_start();
+    follow_run("frames_800", frames_so_far);
+    check_steady_rate(FRAMES_800_FLOOR);
+
+    steady_start();
+    follow_run("short_frames", frames_so_far);
+    check_steady_rate(SHORT_FRAMES_FLOOR);
 
     ready_style = READY_RANDOM;
     ready_low_percent = 20;
