@@ -31,8 +31,11 @@ pace, and the rate drops to 24 x 4500 / 4904 = 22.0. Frames of 10240 bytes (4096
 6144 and 4096 bytes and a rate of 24 x 5120 / 6144 = 20.0. Shorter sequences lower the rate in proportion:
 4-byte matches alone give 16. Frames below about 1 KB go slower, because a turn of short frames holds more
 blocks than the four that a lane can keep, and the packer spends inputs on every block's fields and every
-frame's header and end mark. A throughput model (not a bench run) gives about 15 raw bytes a cycle for 600-byte
-frames and 18 for 800-byte frames.
+frame's header and end mark. The ``short_frames`` bench run measures 10.3 raw bytes a cycle for 600-byte
+frames and 12.5 for 800-byte frames in 6-byte sequences, in steady state. A throughput model gave about 15 and
+18, and the cause of the difference has not been analysed. The same run measures 23.94 for 4100-byte frames
+(a 4096-byte block and a 4-byte block), against 4 x 4100 / 685 = 23.94 for one cycle a sequence and one more
+a block.
 
 Levels and units
 ----------------
@@ -83,7 +86,8 @@ Lane
    * - ``lfa_row_assembly``
      - raw beats into 32-byte raw rows, encoder bytes (up to 16 a cycle) into 32-byte encoded rows
    * - ``lfa_xxhash`` (two)
-     - streaming xxHash32 over the raw rows and over the encoded rows, 16 bytes every two cycles each
+     - streaming xxHash32 over the raw rows and over the encoded rows, 16 bytes every two cycles each, with a
+       handover entry for the block whose tail rounds wait
    * - ``lfa_slots``
      - ring pointers of both copies, four block descriptors, release
    * - ``lfa_bank``
@@ -99,7 +103,13 @@ filling, less one row, and the filling block reaches its last row long after the
 The packer's reads have no handshake, so a read always wins its SRAM. Rows are interleaved over the four SRAMs,
 and the packer reads one row a cycle in ring order, so a row write that meets a read waits exactly one cycle.
 Rows wait in a two-row buffer for each copy, which the ring write and the hash share. Two rows cover a row that
-meets a read followed at once by the block's short last row, which then meets the next read.
+meets a read followed at once by the block's short last row, which then meets the next read. A block's end
+record is taken as soon as its rows are in that buffer, and the next block starts filling at once. The block
+becomes ready for the packer once its rows are written and both its checksums are final. Each hash hands a
+finished block to an entry register, which merges the accumulators, and the tail rounds and avalanche of that
+block run from there while the next block's rows go through the accumulators. A short block behind a 4096-byte
+block therefore never waits for the long block's checksum, whose tail rounds take over 100 cycles with three
+tail words and three tail bytes.
 
 The encoder handles one sequence a cycle when its token, literals, offset and run bytes fit in the 16 bytes that
 row assembly takes a cycle, and spills the rest into following cycles. It copies up to ``LIT_BYTES`` literals a
@@ -241,8 +251,10 @@ every level.
 
 ``LIT_BYTES`` was tried at 6, 7 and 8. The lane's count moves by 270 cells (0.6%) over that range, which is
 within the run-to-run spread of the logic mapper, so no value brings the lane materially nearer 21,000. At 6
-the incompressible case drops to 23.96 raw bytes a cycle, below the 24 that the specification requires, and 7
-saves 102 cells for 26 ps less slack in the encoder before placement. We keep ``LIT_BYTES`` at 8.
+the incompressible case takes 24.00 raw bytes a cycle, with no margin over the 24 that the specification
+requires, and 7 saves 102 cells for 26 ps less slack in the encoder before placement. We keep ``LIT_BYTES`` at
+8. The cell counts come from the trial synthesis at freeze, and the rates from the bench on commit f468298
+(raw bytes a cycle, and egress bytes a cycle for the incompressible case).
 
 .. list-table::
    :header-rows: 1
@@ -255,19 +267,19 @@ saves 102 cells for 26 ps less slack in the encoder before placement. We keep ``
      - 4100-byte frames
    * - 6
      - 46,335
-     - 26.66
-     - 23.96
-     - 24.24
+     - 26.75
+     - 24.00 (egress 25.61)
+     - 23.94
    * - 7
      - 46,503
-     - 26.95
-     - 27.95
-     - 24.24
+     - 27.00
+     - 27.15 (egress 28.89)
+     - 23.94
    * - 8
      - 46,605
-     - 26.98
-     - 31.10
-     - 24.24
+     - 27.00
+     - 29.41 (egress 30.28)
+     - 23.94
 
 Floorplan
 ---------
@@ -526,9 +538,12 @@ RTL freeze
 
 The RTL was frozen at commit 011c73f. Line and branch coverage is part of ``make ci`` and stands at 100% at
 every level. From then on an RTL change needs a reason from a report, a review finding or a failing test,
-written in its commit message. Four changes have been made since, each with its reason in its commit: the
+written in its commit message. Six changes have been made since, each with its reason in its commit: the
 lane's read-data registers lost their reset (commit 1842d3f, run 014), the egress gained its skid
 register (commits d0c966a and a31319e, runs 019 and 021), the skid word lost its ``eg_ready`` enable and
-the output data bits kept only the free condition as theirs (run 022), and the output data bits moved behind
-16 clock gates with that condition as their enable (flat timing of run 027, estimated in run 032). The cell
+the output data bits kept only the free condition as theirs (run 022), the output data bits moved behind
+16 clock gates with that condition as their enable (flat timing of run 027, estimated in run 032), a short
+block stopped waiting for the checksum of the block before it (commit f0ad553, 4100-byte frames at 22.05
+raw bytes a cycle in ``short_frames``), and the status and configuration crossings stopped answering a
+request a second time after a core reset (commit cfccca3, ``make cdc-bench``). The cell
 counts in the table above are those at freeze.
