@@ -367,8 +367,9 @@ The APB registers keep their values. After the reset the core asks the APB domai
 configuration and holds every matcher ready output low until the copy has arrived, so the first frame after a
 core reset always uses the programmed configuration. Error events and frames that the core had not yet handed
 to a snapshot are lost, and so may be those of a snapshot in flight. After a core reset the core answers a copy
-or snapshot request only once it has seen the request low, so no request is answered twice. A request that the
-core has not answered before its reset is withdrawn and raised again.
+or snapshot request only once it has seen the request low, so no request is answered twice. The APB domain
+withdraws a request that is in flight when it sees the core reset, and raises the next one no sooner than two
+``pclk`` edges later. A snapshot whose acknowledge arrives after the withdrawal is still read.
 
 APB reset
 ~~~~~~~~~

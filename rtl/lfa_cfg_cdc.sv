@@ -64,8 +64,9 @@ module lfa_cfg_cdc (
 
   logic dirty;
   logic start_copy;
+  logic [1:0] holdoff;
   logic [34:0] hold_config;
-  assign start_copy = !request && !acknowledge_sync && armed_sync && (dirty || need_sync);
+  assign start_copy = !request && !acknowledge_sync && armed_sync && holdoff == 2'd0 && (dirty || need_sync);
 
   // The hold register has no reset, because the core reads it only while the request is high.
   always_ff @(posedge pclk) begin
@@ -78,12 +79,23 @@ module lfa_cfg_cdc (
   always_ff @(posedge pclk) begin
     if (!apb_reset_n) begin
       request <= 1'b0;
+      holdoff <= 2'd0;
       dirty <= 1'b1;
     end else begin
       if (start_copy) begin
         request <= 1'b1;
-      end else if (acknowledge_sync || !armed_sync) begin
+      end else if (acknowledge_sync) begin
         request <= 1'b0;
+      end else if (request && !armed_sync) begin
+        request <= 1'b0;
+      end
+
+      // The core may have loaded a copy that is then withdrawn, and its acknowledge reaches this side within
+      // two edges, so the next copy waits for them.
+      if (request && !acknowledge_sync && !armed_sync) begin
+        holdoff <= 2'd2;
+      end else if (holdoff != 2'd0) begin
+        holdoff <= holdoff - 2'd1;
       end
       if (start_copy) begin
         dirty <= apb_config_written;
@@ -93,7 +105,7 @@ module lfa_cfg_cdc (
     end
   end
 
-  assign apb_config_busy = dirty || need_sync || (request && !acknowledge_sync);
+  assign apb_config_busy = dirty || need_sync || (request && !acknowledge_sync) || holdoff != 2'd0;
 
   // core side
   // The request synchronizer resets high, so that its reset value never arms the core.

@@ -122,16 +122,36 @@ module lfa_status_cdc
     .q(armed_sync)
   );
 
+  // The synchronized armed can still be high when the core has just been reset, so the core may already
+  // have answered a request that is then withdrawn. Its acknowledge reaches this side within two edges of the
+  // withdrawal, so no new request is raised before then, and a late acknowledge is read as a snapshot.
+  logic [1:0] holdoff;
+  logic       withdrawn;
+
   always_ff @(posedge pclk) begin
     if (!apb_reset_n) begin
       request <= 1'b0;
-    end else if (!request && !acknowledge_sync && armed_sync) begin
+      holdoff <= 2'd0;
+      withdrawn <= 1'b0;
+    end else if (!request && !acknowledge_sync && armed_sync && holdoff == 2'd0) begin
       request <= 1'b1;
-    end else if (request && (acknowledge_sync || !armed_sync)) begin
+      withdrawn <= 1'b0;
+    end else if (request && acknowledge_sync) begin
       request <= 1'b0;
+    end else if (request && !armed_sync) begin
+      request <= 1'b0;
+      holdoff <= 2'd2;
+      withdrawn <= 1'b1;
+    end else begin
+      if (holdoff != 2'd0) begin
+        holdoff <= holdoff - 2'd1;
+      end
+      if (acknowledge_sync) begin
+        withdrawn <= 1'b0;
+      end
     end
   end
 
-  assign snapshot_valid = request && acknowledge_sync;
+  assign snapshot_valid = (request || withdrawn) && acknowledge_sync;
 
 endmodule

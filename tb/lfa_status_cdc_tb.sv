@@ -5,7 +5,8 @@ module lfa_status_cdc_tb;
   import lfa_pkg::*;
 
   // sweep
-  localparam int START_STEPS = 13;
+  // Reset starts cover more than one handshake round (6 pclk cycles, 63 clk cycles) after a capture.
+  localparam int START_STEPS = 72;
   localparam int LENGTH_MIN = 8;
   localparam int LENGTH_MAX = 24;
   localparam int PHASE_STEPS = 40;
@@ -723,7 +724,7 @@ module lfa_status_cdc_tb;
 
   // watchdog
   initial begin
-    #(64'd40_000_000_000);
+    #(64'd400_000_000_000);
     $display("STATUS CDC FAIL: watchdog");
     $fatal(1);
   end
