@@ -117,7 +117,7 @@ Second review
      - high
      - Each copy is a ring of 256 rows with four block descriptors, rows interleaved over the copy's four
        SRAMs so that a row write meeting a packer read waits one cycle.
-     - ``short_frames`` (rate printed)
+     - ``short_frames`` (steady rate of 112 frames, fails below 23.93 raw bytes a cycle)
    * - S2
      - The sequencer applied the dealing rule to stored sizes while the matchers count raw bytes. Blocks that
        encode to 2000 bytes kept the sequencer on lane 0 and put the frame out of order.
@@ -382,4 +382,47 @@ at the full width) passes and fails on its bad input.
        ``eg_ready`` enables in run 022.
      - low
      - The freeze list names the fourth change and words the run 022 entry as it was.
+     - document review against the RTL
+
+Review of the lane and crossing mends
+-------------------------------------
+
+Two changes after freeze mended faults found by simulation. In the lane, a block's last row now hands the
+block to an entry register in the hash, the end record is taken as soon as the rows are in the bank, and a
+block's last chunk can follow the previous end record in the same cycle (commit f0ad553). In the status and
+configuration crossings, the core answers a request after a core reset only once it has seen it low, and the
+APB side withdraws a request that is in flight at the reset (commit cfccca3). A reviewer who had only the
+requirements, the plan and the two changes checked the hash against an xxHash32 reference over every block
+size from 1 to 200 bytes and 400 mixed blocks, back to back and with gaps, and ran the top testbench with a
+checker in every lane that a READY block has every row of both copies written, that no checksum lands in a
+free or READY entry, and that READY falls only by a release. Both passed, and each failed on a deliberately
+broken copy. The finding below was in the crossings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A core reset of 8 to 18 cycles that starts 35 to 46 cycles after a capture, when the APB side has just
+       read a snapshot. The core's ``armed`` is low for about 10.6 ns and the APB side, still seeing it high,
+       raises the next request. The core answers it, and the APB side withdraws it when the dip arrives. The
+       late acknowledge is taken for the following request's, and every later snapshot is loaded about 7.5 ns
+       into the APB read cycle, one every 2 pclk cycles, until an APB reset. The bench's reset starts (0 to 12
+       cycles) did not reach this case.
+     - medium
+     - After a withdrawal the APB side raises no request for two ``pclk`` edges and reads a late acknowledge
+       as a snapshot (commit 641378c). The configuration crossing gets the same hold-off, and CONFIG_BUSY
+       stays high through it.
+     - ``make cdc-bench`` with reset starts of 0 to 71 cycles (fails on cfccca3, passes on 641378c)
+   * - C2
+     - The plan said that the hash's tail rounds run in the entry register. They run in the finalizer after
+       the entry hands the block over, and a short block's own checksum still waits for the long block's
+       tail rounds. Only its rows and end record do not.
+     - low
+     - The plan's lane section says so.
      - document review against the RTL

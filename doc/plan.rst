@@ -106,10 +106,11 @@ Rows wait in a two-row buffer for each copy, which the ring write and the hash s
 meets a read followed at once by the block's short last row, which then meets the next read. A block's end
 record is taken as soon as its rows are in that buffer, and the next block starts filling at once. The block
 becomes ready for the packer once its rows are written and both its checksums are final. Each hash hands a
-finished block to an entry register, which merges the accumulators, and the tail rounds and avalanche of that
-block run from there while the next block's rows go through the accumulators. A short block behind a 4096-byte
-block therefore never waits for the long block's checksum, whose tail rounds take over 100 cycles with three
-tail words and three tail bytes.
+finished block to an entry register, which merges the accumulators and passes the block on to the finalizer
+for its tail rounds and avalanche as soon as the finalizer is free. The next block's rows go through the
+accumulators meanwhile. A short block behind a 4096-byte block therefore takes its rows and end record without
+waiting for the long block's checksum, whose tail rounds take over 100 cycles with three tail words and three
+tail bytes. Its own checksum follows the long block's.
 
 The encoder handles one sequence a cycle when its token, literals, offset and run bytes fit in the 16 bytes that
 row assembly takes a cycle, and spills the rest into following cycles. It copies up to ``LIT_BYTES`` literals a
