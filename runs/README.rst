@@ -577,3 +577,21 @@ OpenROAD's design area (cells and macros over the core).
      - 0
      - not run
      - 156,518
+   * - 033
+     - lfa_packer
+     - current RTL (packer RTL unchanged); sign-off PASS, cell area, wire length and slacks as in run 031
+     - +33.2
+     - 0
+     - +6.6 (FF)
+     - 0
+     - 0
+     - 2,353
+   * - 033
+     - lfa_lane
+     - current RTL (hash handover entry, early end record); global route, detailed route with no marker; repair still running at this record
+     - -0.1 (global route), -3.9 (detailed route)
+     - 0
+     - +4.4 (global route)
+     - 0
+     - 0
+     - 20,114 (global route)

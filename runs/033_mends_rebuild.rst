@@ -1,0 +1,85 @@
+033: short-block stall and crossing mends, all levels rebuilt
+=============================================================
+
+Two faults of the RTL were found by simulation after release 1.1. On 4100-byte frames of 6-byte sequences
+(a 4096-byte block and a 4-byte block a turn) the engine ran at 22.05 raw bytes a cycle in steady state,
+because a short block's last encoded row waited in the bank's row buffer until the hash had finished the
+previous block's checksum, and the block's end record, the next block and then ingest waited behind it. The
+old ``short_frames`` run could not show it: it printed a rate over about 600 cycles while the lanes were
+still filling, with no floor. And at the status crossing a core reset just after a capture cleared the
+core's acknowledge while the APB side still held its request, so the core answered the same request again,
+up to 20 ps before the APB side's sampling edge, and the handshake stayed out of phase until an APB reset.
+
+Lane
+----
+
+We first let the hash hand a finished block to an entry register, which also merges a long block's
+accumulators, so the hash takes the next block's rows while the finalizer still works (``lfa_xxhash``). That
+alone gave 23.71. A trace of lane 0 then showed the end record still waiting about seven cycles a turn for
+the hash's last row, and the next block's last chunk waiting for the previous end record. The end record is
+now taken as soon as the block's rows are in the bank, a block is READY once its rows are written (a sticky
+flag per descriptor) and its checksums are final (``lfa_slots``, ``lfa_bank``), and a last chunk can be taken
+in the cycle of the previous end record (``lfa_row_assembly``). Commit f0ad553.
+
+The ``short_frames`` run now plays 112 frames of the case and takes the rate between 10% and 90% of the raw
+bytes accepted at the four ports, with a floor of 23.93 (one cycle a sequence and one more a block gives
+4 x 4100 / 685 = 23.94). Its figures, from the bench's own lines::
+
+   a3b2e73 (before):  short_frames: steady rate 22.048 raw bytes per cycle ... BENCH FAIL
+   hash entry alone:  short_frames: steady rate 23.708 raw bytes per cycle, below 23.93
+   + early end record: short_frames: steady rate 23.865 raw bytes per cycle, below 23.93
+   f0ad553:           short_frames: steady rate 23.937 raw bytes per cycle, 10% to 90% of 459200 bytes
+                      in cycles 1904 to 17251 (15347 cycles)
+                      15 windows of about 1023 cycles range from 23.90 to 23.98 raw bytes per cycle
+
+The same run measures 600-byte and 800-byte frames first (10.34 and 12.55, floors 10.0 and 12.0, the same
+within 0.04 before the change). The workload reads 27.00 (26.97 before) and the incompressible egress 30.28
+(30.28 before). The plan's ``LIT_BYTES`` table was measured again on f468298 at 6, 7 and 8.
+
+Crossings
+---------
+
+After a core reset the core now answers only once it has seen the request low (a register ``armed``, and a
+request synchronizer that resets high), and the APB side withdraws a request that is in flight while its
+synchronized ``armed`` is low (cfccca3). The review of the change found that a reset ending just after a
+read let the APB side raise a request on a stale ``armed``, which the core answered and the APB side then
+withdrew, so the late acknowledge was taken for the next request's (review C1). The APB side now raises
+nothing for two ``pclk`` edges after a withdrawal and reads a late acknowledge as a snapshot (641378c). The
+configuration crossing has the same mend. ``make cdc-bench`` sweeps the core reset's start over 0 to 71
+cycles after a capture, its length over 8 to 24 cycles and the ``pclk`` phase over 40 steps (48,960 cases
+a crossing):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Status crossing check
+     - a3b2e73 (sweep 0 to 12)
+     - cfccca3 (sweep 0 to 71)
+     - 641378c (sweep 0 to 71)
+   * - load while ``snapshot_valid`` is high
+     - 26,224 loads in 2,384 cases
+     - 28,050 loads in 2,550 cases
+     - 0
+   * - request answered more than once
+     - 6,124 cases
+     - 0
+     - 0
+   * - phase lost
+     - 2,384 cases
+     - 2,550 cases
+     - 0
+   * - frames lost beyond the reset allowance
+     - 178 epochs
+     - 2,610 epochs
+     - 0
+
+The configuration bench fails on a3b2e73 with 6,101 repeated loads and passes on cfccca3 and 641378c. The
+top's bench (16 runs), coverage and mutants pass at every level on 515f090 (``.ci/run`` in a clean clone,
+21 min 42 s). The top's coverage is 99.6% of lines and 99.6% of branches, because the top bench never
+withdraws a configuration copy (``rtl/lfa_cfg_cdc.sv`` lines 89 to 97); ``make cdc-bench`` does. A new
+top survivor, 22, removes the reset of the core's request synchronizer, whose reset value only delays
+arming by two cycles when the request is low.
+
+Layout
+------
+

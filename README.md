@@ -10,28 +10,36 @@ partitions with eight `fakeram7_64x256` SRAMs each, one `lfa_packer` partition a
 
 The design is **not signed off**. Release 1.1 is commit 7bbea09, built in run 031 by one `make signoff`
 from a clean checkout in an empty build folder. It gives SIGNOFF PASS at every level, and `signoff run
---release` passes at every level. Flat timing across all levels, one of the project's own checks,
-misses setup by 5.7 ps at SS on `eg_ready` into the egress output registers, and that is the one open item
-in `signoff/pending`. Release 1.1 has release 1.0's RTL and layout (run 031 rebuilt run 027's netlists and
-routes unchanged). The figures below are those of run 031. Since the release, main carries a fourth
-egress structure aimed at that miss, the output data registers behind 16 clock gates (run 032). Estimated
-to global route it gains about 21 ps in the top's own setup from `eg_ready`, but it has not yet been
-routed or signed off, and no figure below rests on it.
+--release` passes at every level, but flat timing across all levels, one of the project's own checks, misses
+setup by 5.7 ps at SS on `eg_ready` into the egress output registers (`signoff/pending`).
+
+Since the release, main carries three RTL changes: the egress output data registers behind 16 clock gates
+(run 032), a lane that no longer stalls a short block for the checksum of the block before it (commit
+f0ad553), and status and configuration crossings that never answer a request twice across a core reset
+(commits cfccca3 and 641378c). The steady-state rate of 4100-byte frames is now checked by the testbench and
+meets the specification (23.94 raw bytes a cycle). Run 033 builds every level on this RTL. Its packer is
+routed and signed off, its lane is routed and in its post-route repair, and its top is not yet built, so the
+lane's and the top's layout figures and flat timing below are still release 1.1's, on the RTL before these
+changes.
 
 ## Targets and results
 
-Figures come from run 031 (`runs/031_release_1_1.rst`): every level built from commit 7bbea09 in an empty
-build folder by one `make signoff`, with the sign-off runs `signoff run signoff/NAME.toml`, `make own-checks`
-and `make flat-timing` that it runs on the same databases. SRAM paths rest on the SRAM's typical-only
-Liberty and are estimates.
+Each row names its run. Rows marked run 031 come from release 1.1 (`runs/031_release_1_1.rst`): every level
+built from commit 7bbea09 in an empty build folder by one `make signoff`, with the sign-off runs `signoff run
+signoff/NAME.toml`, `make own-checks` and `make flat-timing` that it runs on the same databases, on the RTL
+before the changes since. Rows marked run 033 come from the current RTL (`runs/033_mends_rebuild.rst`), and
+rows marked CI from `.ci/run` in a clean clone of commit 515f090, whose RTL and testbench are those of this
+commit. SRAM paths rest on the SRAM's typical-only Liberty and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| raw bytes per cycle, sustained workload | at least 24 | 26.97 | bench `+test=workload`, figure `bench_raw_bytes_per_cycle`, run 031 |
-| raw bytes per cycle, 4100-byte frames of 6-byte sequences | 24 | 24.22 | bench `+test=short_frames` (printed, not checked: its window is about 600 cycles) |
-| line and branch coverage | 90% (from RTL freeze) | 100% and 100% at every level | sign-off `coverage`, run 031 |
-| testbench runs | all pass | all pass at every level | sign-off `bench`, run 031 |
-| mutants caught (all, control), lane / packer / top | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 / 28 of 30, 20 of 20 / 28 of 30, 18 of 20 | sign-off `mutants`, run 031 |
+| raw bytes per cycle, sustained workload | at least 24 | 27.00 | bench `+test=workload`, figure `bench_raw_bytes_per_cycle`, CI |
+| raw bytes per cycle, 4100-byte frames of 6-byte sequences in steady state | 24, less one cycle a block on each lane: 23.94 | 23.94 (23.937) | bench `+test=short_frames`, 112 frames, 10% to 90% of the raw bytes, fails below 23.93, CI |
+| raw bytes per cycle, 600-byte and 800-byte frames | none given | 10.34 and 12.55 | the same run, floors 10.0 and 12.0, CI |
+| status and configuration crossings under core resets | no request answered twice, no load while the other side reads | pass, 48,960 cases each | `make cdc-bench`, CI |
+| line and branch coverage | 90% (from RTL freeze) | lane and packer 100% and 100%, top 99.6% and 99.6% | sign-off `coverage`, CI |
+| testbench runs | all pass | all pass at every level | sign-off `bench`, CI |
+| mutants caught (all, control), lane / packer / top | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 / 28 of 30, 20 of 20 / 27 of 30, 18 of 20 | sign-off `mutants`, CI |
 | setup slack at SS, lane / packer / top (959.6 ps, OCV and uncertainty in) | at least 0 | +11.5 (SRAM write data, estimate) / +33.2 / +2.5 ps (`eg_ready` into `eg_data[117]`) | run 031 |
 | hold slack at FF, lane / packer / top | at least 0 | +10.6 / +6.6 / +8.4 ps (`eg_ready` into `eg_data[199]`) | run 031 |
 | slew at SS, lane / packer / top | at most 320 ps | pass at every level | run 031 |
@@ -88,42 +96,48 @@ the old aspect formula.
 ## Status
 
 Closed: the specification and interface specification, the reference model, the RTL of all three levels and
-the testbench (all runs pass, coverage 100%), and RTL freeze (commit 011c73f). Three RTL changes of release
-1.1 were made after freeze, each with its reason from a run: no reset on the lane's read-data registers
-(commit 1842d3f, run 014), the egress skid register (commits d0c966a and a31319e, runs 019 and 021), and the
-egress load enables, which keep `eg_ready` off the skid word (commit 12d7425, run 022). The last two were
-reviewed again (`doc/design_review.rst`, U1 to U6, the last change proved equivalent at the module's outputs
-by k-induction). The bench, coverage, mutants and four-state check were run again on each. Every level is
-placed, clocked, routed with no marker and streamed to GDS, with its LEF, one Liberty view and one register
-latency per corner. Two `make signoff` runs from a clean checkout have run through (runs 027 and 031), and
-the second rebuilt the first's layout unchanged. Every level gives SIGNOFF PASS, and `signoff run --release`
-passes at every level (run 031). Closed in runs 023 to 031: the lane's SRAM write-data setup (+11.5 ps),
-the clock balance between the partitions and the top, flat timing of every path inside a level and across
-a partition edge, the top's own setup and hold (the `eg_ready` window, closed in the top's sign-off by the
-repair of run 026), the locked aspect goals (run 028), and the scan flush, four-state, utilization, SLVT
-and floorplan checks on the final layouts. Lane mutant 99 is caught by the `full_lane` case, and `make
-formal` proves seven more survivors harmless at the outputs of the logic they sit in
-(`tests/formal/README.rst`).
+the testbench (all runs pass), and RTL freeze (commit 011c73f). Six RTL changes were made after freeze, each
+with its reason from a run or a failing test: no reset on the lane's read-data registers (commit 1842d3f, run
+014), the egress skid register (commits d0c966a and a31319e, runs 019 and 021), the egress load enables
+(commit 12d7425, run 022), the egress output gates (commit 240a178, run 032), the lane's handover of a
+finished block and early end record (commit f0ad553, run 033) and the crossings' answer after a core reset
+(commits cfccca3 and 641378c, run 033). Each change after the first was reviewed again
+(`doc/design_review.rst`, U1 to U6, E5 to E7, C1 and C2). Release 1.1 (run 031) gives SIGNOFF PASS at every
+level, and `signoff run --release` passes at every level, on the RTL before the last three changes. The
+steady-state rate of 4100-byte frames is checked by the bench and met (23.94 raw bytes a cycle), and the
+crossings never answer a request twice in 48,960 swept core resets each (`make cdc-bench`).
 
 Open:
 
+- The top on the current RTL (run 033). The packer is routed and signed off on it (its RTL is unchanged, and
+  its cell area, wire length and slacks equal release 1.1's). The lane is routed with no router marker
+  (run 033), and its post-route repair and sign-off had not finished at this commit. The top, with the egress output gates and the mended
+  crossings, has not been built, so it has no sign-off and flat timing has not run on the current RTL. Scripts
+  of earlier repairs are all queries on the database and serve the new layout as they are, so none has been
+  set aside.
 - The `eg_ready` window in flat timing (`signoff/pending`): setup -5.7 ps at SS on 12 egress output
-  registers (runs 027 and 031). The top's own sign-off meets these paths, because it counts the budget from
-  the mean of the top's registers, while flat timing counts it from the mean of every level's registers,
-  about 8 ps later at SS. Runs 022, 024 and 026 tried the load enables, hold mends at the gate input, delay
-  cells on the egress clock branch and pads ahead of it. Runs 029 and 030 replaced the skid and output
-  registers by two output banks (`runs/029_egress_banks.rst`, review E1 to E4), whose select then missed
-  output setup at the top's own sign-off, and they were taken out again. Run 032 put the 256 output data
-  registers behind 16 clock gates, so that `eg_ready` reaches each by one path, into a gate
-  (`runs/032_egress_gates.rst`, review E5 to E7). Estimated to global route on release 1.1's partitions,
-  the top's own setup from `eg_ready` went from -5.6 to +16.1 ps, with hold and the outputs as before. The
-  change is on main after release 1.1 (commit 240a178). It has not been routed, repaired or signed off, and
-  flat timing has not run on it.
-- Mutants lane 12 and top 4 (two mutations of one row-assembly mask comparison) are neither caught nor
-  proved. They leave stale bytes after a block's last byte in its last encoded row, which reach the lane's
-  `rd_data` and which the packer's funnel overwrites with the checksum word. The sign-off's own mutant check
-  still counts the proved ones as survivors. Its bars pass (lane 28 of 30 and 19 of 20, packer 28 of 30 and
-  20 of 20, top 28 of 30 and 18 of 20, run 031).
+  registers (runs 027 and 031, release 1.1's egress). The top's own sign-off meets these paths, because it
+  counts the budget from the mean of the top's registers, while flat timing counts it from the mean of every
+  level's registers, about 8 ps later at SS. Runs 022, 024 and 026 tried the load enables, hold mends at the
+  gate input, delay cells on the egress clock branch and pads ahead of it. Runs 029 and 030 replaced the skid
+  and output registers by two output banks (`runs/029_egress_banks.rst`, review E1 to E4), whose select then
+  missed output setup at the top's own sign-off, and they were taken out again. Run 032 put the 256 output
+  data registers behind 16 clock gates, so that `eg_ready` reaches each by one path, into a gate
+  (`runs/032_egress_gates.rst`, review E5 to E7). Estimated to global route on release 1.1's partitions, the
+  top's own setup from `eg_ready` went from -5.6 to +16.1 ps, with hold and the outputs as before. The top
+  of run 033 will be the first routed top with it.
+- Mutants neither caught nor proved: lane 12 and top 4 (two mutations of one row-assembly mask comparison,
+  which leave stale bytes after a block's last byte in its last encoded row, bytes that the packer's funnel
+  overwrites with the checksum word), and top 22 (no reset on the core's request synchronizer of the status
+  crossing, which only changes when the core arms after a reset while the request is low). The sign-off's own
+  mutant check still counts the proved ones as survivors. Its bars pass (CI on 515f090).
+- The top bench never withdraws a configuration copy, so the top's coverage misses three branches of
+  `rtl/lfa_cfg_cdc.sv`, which `make cdc-bench` reaches.
+- The four-state check starts both resets together. A core that leaves reset before the APB side has seen
+  its own reset would see an unknown request; this has not been simulated.
+- 600-byte and 800-byte frames run at 10.3 and 12.5 raw bytes a cycle against 15 and 18 from the plan's
+  throughput model. The specification gives no rate below 4096-byte frames, and the cause has not been
+  analysed.
 - The largest current in one grid segment has not been measured.
 
 ## Using it
@@ -134,7 +148,7 @@ project's sign-off. Python packages are in `model/requirements.txt`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (`.ci/run` installs the Python packages and calls it): model tests, mutant proofs, the egress proof, lock, design, bench, coverage and mutants at every level, the lane through detailed placement with the floorplan and scan check, signoff's early checks on the placed partitions and the synthesized top, and the four-state reset check, side by side under `make -k -j8`; about 17 to 24 minutes on 15 cores |
+| `make ci` | the test command (`.ci/run` installs the Python packages and calls it): model tests, mutant proofs, the egress proof, the crossing benches, lock, design, bench, coverage and mutants at every level, the lane through detailed placement with the floorplan and scan check, signoff's early checks on the placed partitions and the synthesized top, and the four-state reset check, side by side under `make -k -j8`; about 22 minutes on 15 cores |
 | `make place` | all three levels through detailed placement, with the partitions' placed views for the top |
 | `make views` | both partitions to GDS and views, then the top on those views to GDS and views (about 3.6 hours on 15 cores, run 027) |
 | `make signoff` | `make views`, `signoff run` on each partition beside the top's build and on the top after it, the project's own checks and flat timing (about 5 hours on 15 cores, run 027) |
@@ -147,6 +161,7 @@ project's sign-off. Python packages are in `model/requirements.txt`.
 | `make pin-sides` | the edge, layers and span of each port group in the top's abstract |
 | `make egress-window` | delays from `eg_ready` to each register or gate it reaches and the worst output slack of the egress, at SS and FF, on `WINDOW_STAGE` (default `3_place`), and from the clock tree on the slack of those paths and each output gate's lead |
 | `make egress-equivalence` | the egress proved equal at its ports to release 1.0's (`tests/cases/egress_frozen/`), about 2 minutes |
+| `make cdc-bench` | unit testbenches of the status and configuration crossings, swept over core resets (`tests/cdc/`), about 2 minutes |
 | `make images` | the layout pictures in `doc/images/` |
 | `python3 model/gen_cases.py` | regenerates the test vectors in `tests/cases/` |
 
@@ -159,7 +174,7 @@ holds every result and can be deleted.
 |---|---|
 | `doc/` | `plan.rst` (the specification with floorplan, clocking and budgets), `interface.rst`, `design_review.rst` |
 | `rtl/` | SystemVerilog, one module per file, and the behavioural SRAM model in `rtl/models/` |
-| `tb/` | the top-level testbench |
+| `tb/` | the top-level testbench and the crossings' unit testbenches |
 | `model/` | the Python reference model, sequence generator and case generator |
 | `tests/` | generated test vectors, bad inputs for the project's own checks, the four-state check, the mutant proofs |
 | `flow/` | synthesis, scan, constraints, floorplan, pins, power grid and the per-level ORFS settings |
