@@ -83,3 +83,21 @@ arming by two cycles when the request is low.
 Layout
 ------
 
+Every level is built again on the current RTL in an empty build folder, on a new machine, with the
+threads pinned as before (lane 8, packer 4, top 8).
+
+The packer's RTL is unchanged. Its build and ``signoff run signoff/lfa_packer.toml`` gave SIGNOFF PASS
+(28 passed) with the cell area (2,321.1 um2), wire length (115,712 um), setup (+33.2 ps at SS) and hold
+(+6.6 ps at FF) of run 031::
+
+   SIGNOFF PASS lfa_packer: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The lane's scan netlist is larger (the hash entries and the descriptors' ``stored`` flags), so its outline
+at 53% is 37,873 um2 against 37,116, under the goal of 37,900. Global route repaired 188 hold endpoints in
+38 minutes and ended at -0.1 ps setup and +4.4 ps hold with no overflow. Detailed routing ended with no
+marker, and the post-route repair read -3.9 ps setup (two threshold-voltage swaps) and +10.5 ps hold before
+its own route. That route met DRT-1231 on a scan input of ``u_row_assembly`` and the repair routed again, as
+it is written to. The lane's sign-off and the top had not run when this record was written.
+
+Not run in this record: the lane's sign-off, the top's build and sign-off, the project's own checks on the
+layout, and flat timing.
