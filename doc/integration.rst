@@ -14,6 +14,11 @@ sign-off in run 031. Every timing check of the top's own sign-off passes, but fl
 finds one class of path, ``eg_ready`` into the egress output registers, 5.7 ps short of setup at SS. The
 sections below say where that matters to the chip.
 
+The RTL on main has changed since release 1.1, and its layout (run 033) is not finished. A lane now takes a
+short block without waiting for the previous block's checksum, the status and configuration crossings never
+answer a request twice across a core reset, and the egress output data registers sit behind 16 clock gates.
+The block's ports are the same, but no figure in these notes comes from the new layout yet.
+
 Outline and pins
 ----------------
 
