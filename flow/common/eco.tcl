@@ -468,6 +468,12 @@ if { [env_var_exists_and_non_empty OR_SEED] } {
   lappend route_args -or_seed $::env(OR_SEED)
 }
 set reroute [expr {[env_var_exists_and_non_empty ECO_REROUTE] ? $::env(ECO_REROUTE) : "changed"}]
+# A level whose repair routes every net again may give the router its own thread count
+# (ECO_NUM_CORES), set only here so that the repair itself runs as before. In the full
+# build this step runs alone on the machine, after the other partition's views.
+if { [env_var_exists_and_non_empty ECO_NUM_CORES] } {
+  set_thread_count $::env(ECO_NUM_CORES)
+}
 if { $reroute ne "all" && [dict size $changed] == 0 } {
   utl::info FLW 712 "No net changed, so the detailed route stands as it was"
 } elseif { $reroute eq "all" } {

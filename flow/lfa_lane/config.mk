@@ -105,3 +105,10 @@ export PRE_FINAL_REPORT_TCL = $(LFA_ROOT)/flow/common/final_names.tcl
 # same paths 3.3 ps worse than the lane alone, so the repair aims 10 ps above zero. A
 # swap keeps every pin where it was, so the detailed route stands.
 export ECO_SETUP_MARGIN = 10
+# Routing only the changed nets again made the router pass over the whole lane with
+# about 700 markers a pass, 15 minutes each, and in run 033 it stopped twice on a scan
+# pin without access point (DRT-1231) and had not converged after two hours. Routing
+# every net again from its guides is one detailed route, which ended clean in 85 minutes
+# on 8 threads in run 033; it runs on 14, because nothing else runs beside it.
+export ECO_REROUTE = all
+export ECO_NUM_CORES = 14
