@@ -1,22 +1,22 @@
 name,figure,value
-lfa_lane,bench_cycles,3691
-lfa_lane,bench_egress_bytes_per_cycle,19.68
-lfa_lane,bench_raw_bytes_per_cycle,26.97
-lfa_lane,bench_window_end_ns,3330.7
-lfa_lane,bench_window_start_ns,722.4
-lfa_lane,cell_area_um2,7325.98
-lfa_lane,core_area_um2,35462.3
-lfa_lane,die_area_um2,37115.5
+lfa_lane,bench_cycles,3699
+lfa_lane,bench_egress_bytes_per_cycle,19.69
+lfa_lane,bench_raw_bytes_per_cycle,27
+lfa_lane,bench_window_end_ns,3335.5
+lfa_lane,bench_window_start_ns,732
+lfa_lane,cell_area_um2,7662.37
+lfa_lane,core_area_um2,36201.1
+lfa_lane,die_area_um2,37873
 lfa_lane,excepted_endpoints,0
 lfa_lane,exceptions,2
-lfa_lane,hold_slack_ns,0.010562
-lfa_lane,lane_aspect,0.828316
+lfa_lane,hold_slack_ns,0.010404
+lfa_lane,lane_aspect,0.81175
 lfa_lane,period_ns,0.9596
-lfa_lane,power_mw,63.9882
-lfa_lane,setup_slack_ns,0.011496
-lfa_lane,synth_cells,46287
-lfa_lane,timed_endpoints,35736
-lfa_lane,wire_length_um,425441
+lfa_lane,power_mw,64.1914
+lfa_lane,setup_slack_ns,0.019756
+lfa_lane,synth_cells,48723
+lfa_lane,timed_endpoints,37284
+lfa_lane,wire_length_um,437144
 lfa_packer,bench_cycles,3691
 lfa_packer,bench_egress_bytes_per_cycle,19.68
 lfa_packer,bench_raw_bytes_per_cycle,26.97
