@@ -181,6 +181,12 @@ if { [info exists ::sram_clock_pins] && [llength $::sram_clock_pins] } {
   }
 }
 
+# scan chain ends within the port window
+if { [env_var_exists_and_non_empty SCAN_END_WINDOW_PS] } {
+  source [file join [file dirname [info script]] .. scan scan_ends.tcl]
+  estimate_parasitics -placement
+}
+
 # timing repair against the built tree
 # The port budgets count from the mean register latency, so the constraints are read
 # again now that the tree exists.

@@ -64,6 +64,13 @@ export POST_DETAIL_PLACE_TCL = $(LFA_ROOT)/flow/common/place_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(LFA_ROOT)/flow/common/cts_prepare.tcl
 export POST_CTS_TCL = $(LFA_ROOT)/flow/common/cts_repair.tcl
+# A chain's last flop drives scan_out, a port in functional mode, and must lie within
+# 5% of the period (48 ps) of the mean clock arrival at sign-off. After the tree, an end
+# more than 20 ps off trades places with the flop nearest the mean among the chain's
+# last 96, which lie within about 80 um of it. In run 033's tree the last 24 flops of
+# some chains all sat on the late leaves beside the SRAMs.
+export SCAN_END_WINDOW_PS = 20
+export SCAN_END_REACH = 96
 export LFA_SDC = $(LFA_ROOT)/flow/sdc/lfa_lane_func.sdc
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 # Sign-off read hold at FF 14 ps below the flow's last estimate on the ingest data
