@@ -94,10 +94,45 @@ The packer's RTL is unchanged. Its build and ``signoff run signoff/lfa_packer.to
 
 The lane's scan netlist is larger (the hash entries and the descriptors' ``stored`` flags), so its outline
 at 53% is 37,873 um2 against 37,116, under the goal of 37,900. Global route repaired 188 hold endpoints in
-38 minutes and ended at -0.1 ps setup and +4.4 ps hold with no overflow. Detailed routing ended with no
-marker, and the post-route repair read -3.9 ps setup (two threshold-voltage swaps) and +10.5 ps hold before
-its own route. That route met DRT-1231 on a scan input of ``u_row_assembly`` and the repair routed again, as
-it is written to. The lane's sign-off and the top had not run when this record was written.
+38 minutes and ended at -0.1 ps setup and +4.4 ps hold with no overflow. Detailed routing took 85 minutes
+on 8 threads and ended with no marker.
+
+The post-route repair read -3.9 ps of setup and 49 slew violations (up to 385.6 ps against 320 ps) on the
+extracted routes, and mended them with two threshold-voltage swaps and two buffers (four nets). Routing
+only those nets again made the router pass over the whole lane with about 700 markers a pass, 15 minutes
+each. In the third pass it stopped on a scan input without access point::
+
+   [ERROR DRT-1231] Pin u_front.u_row_assembly.g_row\[1\].g_byte\[18\].stored\[4\]$_DFF_P_/SI does not have access point
+
+and the repair's route started again from the repaired database, as it is written to. After two hours it
+was at 654 markers and the session ended. The lane's repair now routes every net again from its guides,
+one whole detailed route, on 14 threads because nothing runs beside it in the full build (commit e0fe0fb).
+That route took 45 minutes and ended with no marker (18,665, 3,362, 2,650, 176, 42 and 0 markers by pass),
+and the repair's own reading after it was::
+
+   repaired:
+   worst slack max 19.8
+   worst slack min 10.4
+   [INFO FLW-0702] repaired: 0 slew and 0 capacitance violations
+
+``signoff run signoff/lfa_lane.toml`` on the lane's final database passed 27 checks and failed two::
+
+   FAIL  clocks       9 of 10 items passed
+         fail port_skew/func/SS/clk: 0.052312 ns (at most 0.04798), u_bank.g_macro[0].u_sram.we$_SDFF_PN0_/CLK at 0.3283, mean 0.276; 2 of 643 port registers over
+   SIGNOFF FAIL lfa_lane (not signed off): 27 passed; failed: clocks, record
+
+``record`` failed because ``runs/signoff.csv`` still held run 031's lane, and its lane rows now hold this
+run's figures (setup +19.8 ps at SS, hold +10.4 ps at FF, 48,723 cells, wire length 437,144 um).
+
+The two late port registers are the last flops of scan chains 9 and 10, which drive ``scan_out`` and are
+timed as ports in functional mode. Stitching ends a chain at the far end of its stripe before the clock
+tree exists, and these two ended beside the SRAMs on the lane's latest leaves (``clknet_leaf_37`` and
+``clknet_leaf_39``, 328.3 and 327.3 ps, fed over about 65 um from ``clkbuf_4_7_0``), while the port
+registers average 276.0 ps. Release 1.1's lane had ended its chains elsewhere. The miss stands in
+``signoff/pending``, and run 034 moves the chain ends after the tree.
+
+The top was built on this lane and the packer; its sign-off and the project's own checks follow below
+when they have run.
 
 Not run in this record: the lane's sign-off, the top's build and sign-off, the project's own checks on the
 layout, and flat timing.

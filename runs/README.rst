@@ -588,10 +588,10 @@ OpenROAD's design area (cells and macros over the core).
      - 2,353
    * - 033
      - lfa_lane
-     - current RTL (hash handover entry, early end record); global route, detailed route with no marker; repair still running at this record
-     - -0.1 (global route), -3.9 (detailed route)
+     - current RTL (hash handover entry, early end record); routed, repaired with every net routed again; sign-off OPEN on port skew (52.3 ps against 48.0 ps at two scan chain ends)
+     - +19.8
      - 0
-     - +4.4 (global route)
+     - +10.4 (FF)
      - 0
      - 0
-     - 20,114 (global route)
+     - 20,215
