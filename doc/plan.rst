@@ -293,12 +293,12 @@ Lane
 
 The eight SRAMs cover 8 x 33.25 x 46.8 = 12,449 um2. With the planned 21,000 cells at about 0.12 um2
 (2,520 um2), 53% would give a lane of (12,449 + 2,520) / 0.53 = 28,243 um2. The scan netlist at floorplan has
-6,435 um2 of cells, so 53% gives (12,449 + 6,435) / 0.53 = 35,630 um2, a core of 171.0 x 207.4 um. The SRAMs form two rows along the lane's outer edge, each
+6,720 um2 of cells (run 033), so 53% gives (12,449 + 6,720) / 0.53 = 36,168 um2, a core of 171.0 x 211.5 um. The SRAMs form two rows along the lane's outer edge, each
 row [raw MY][spine][raw R0][enc MY][spine][enc R0], so that every pin edge faces a spine and the SRAMs' backs
 abut. With 19 um spines a row is 4 x 33.25 + 2 x 19 = 171 um wide, and two rows are 93.6 um tall. The logic band
-below them takes the rest, 113.8 um, so the lane core is 171.0 x 207.4 um (aspect 1.21). The outline adds a
-2.16 um margin on every side for the power grid's edges, which makes 175.34 x 211.68 um, and the height is a
-multiple of 2.16 um so that rows and M4 tracks both line up with the SRAMs on the north edge. The raw spine carries the raw write
+below them takes the rest. The core height is rounded up to 211.68 um, a multiple of 2.16 um, so the lane core is
+171.0 x 211.68 um (aspect 1.24) and the logic band 118.1 um tall. The outline adds a 2.16 um margin on every
+side for the power grid's edges, which makes 175.34 x 216.00 um, and the height is a multiple of 2.16 um so that rows and M4 tracks both line up with the SRAMs on the north edge. The raw spine carries the raw write
 bus and its 4:1 read AND-OR, the encoded spine the encoded ones. The AND-OR is placed along the spine at the
 SRAMs' pin rows, because 1,024 read wires gathered at the foot of a spine would need more vertical tracks than
 the spine has (first review, R11).
@@ -323,19 +323,19 @@ edge carries two lanes' read, descriptor and release pins, 646 pins at a 0.144 u
      - Outline (um)
      - Place in the top (south-west origin)
    * - top
-     - 440.75 x 436.59 (1.01:1)
+     - 440.75 x 445.23 (1.01:1)
      - 
    * - lane
-     - 175.34 x 211.68
-     - ``u_lane0`` (15.07, 224.21) R0, ``u_lane1`` (15.07, 0.55) MX, ``u_lane2`` (250.40, 224.21) MY,
-       ``u_lane3`` (250.40, 0.55) R180
+     - 175.34 x 216.00
+     - ``u_lane0`` (15.05, 228.53) R0, ``u_lane1`` (15.05, 0.55) MX, ``u_lane2`` (250.36, 228.53) MY,
+       ``u_lane3`` (250.36, 0.55) R180
    * - packer
      - 36.07 x 120.96
-     - (202.37, 158.26)
+     - (202.37, 162.58)
 
-The width adds up as 15.07 + 175.34 + 11.96 + 36.07 + 11.96 + 175.34 + 15.01 = 440.75 um: a 15 um strip of top
+The width adds up as 15.05 + 175.34 + 11.98 + 36.07 + 11.92 + 175.34 + 15.05 = 440.75 um: a 15 um strip of top
 rows at each die edge for the matcher port buffers (first review, R6), the lanes, two 12 um channels and the
-central column. The height is 0.55 + 211.68 + 11.98 + 211.68 + 0.70 = 436.59 um, and the packer is centred
+central column. The height is 0.55 + 216.00 + 11.98 + 216.00 + 0.70 = 445.23 um, and the packer is centred
 on it. The lane's larger size took the top from the plan's 440 x 346 um to a near square. The channels are
 routing only: no rows are cut into them, and placement blockages keep the top's cells out. Placing a partition
 can move it by half a track, so the channels are aimed at 11.96 um. The central column holds the top's egress
