@@ -34,22 +34,22 @@ lfa_packer,setup_slack_ns,0.033239
 lfa_packer,synth_cells,11734
 lfa_packer,timed_endpoints,14260
 lfa_packer,wire_length_um,115712
-oxpecker_lfa,bench_cycles,3691
-oxpecker_lfa,bench_egress_bytes_per_cycle,19.68
-oxpecker_lfa,bench_raw_bytes_per_cycle,26.97
-oxpecker_lfa,bench_window_end_ns,3330.7
-oxpecker_lfa,bench_window_start_ns,722.4
-oxpecker_lfa,cell_area_um2,3562.52
-oxpecker_lfa,core_area_um2,191480
-oxpecker_lfa,die_area_um2,192426
-oxpecker_lfa,excepted_endpoints,312
+oxpecker_lfa,bench_cycles,3699
+oxpecker_lfa,bench_egress_bytes_per_cycle,19.69
+oxpecker_lfa,bench_raw_bytes_per_cycle,27
+oxpecker_lfa,bench_window_end_ns,3335.5
+oxpecker_lfa,bench_window_start_ns,732
+oxpecker_lfa,cell_area_um2,3538.19
+oxpecker_lfa,core_area_um2,195279
+oxpecker_lfa,die_area_um2,196234
+oxpecker_lfa,excepted_endpoints,320
 oxpecker_lfa,exceptions,14
-oxpecker_lfa,hold_slack_ns,0.008439
+oxpecker_lfa,hold_slack_ns,0.004895
 oxpecker_lfa,max_delays_ns,0.9596
 oxpecker_lfa,period_ns,0.9596
-oxpecker_lfa,power_mw,268.805
-oxpecker_lfa,setup_slack_ns,0.002507
-oxpecker_lfa,synth_cells,16379
-oxpecker_lfa,timed_endpoints,27626
-oxpecker_lfa,top_aspect,1.00952
-oxpecker_lfa,wire_length_um,248978
+oxpecker_lfa,power_mw,269.704
+oxpecker_lfa,setup_slack_ns,0.012548
+oxpecker_lfa,synth_cells,15141
+oxpecker_lfa,timed_endpoints,27702
+oxpecker_lfa,top_aspect,0.989933
+oxpecker_lfa,wire_length_um,248667
