@@ -1,0 +1,44 @@
+034: lane scan chain ends within the port window
+================================================
+
+Run 033's lane missed port skew at SS by 4.3 ps: the last flops of chains 9 and 10, which drive
+``scan_out`` and are timed as ports in functional mode, sat on the latest leaves of the tree beside the
+SRAMs, 52.3 and 51.3 ps after the port registers' mean against a window of 48.0 ps. Stitching runs after
+global placement and ends each chain at the far end of its stripe, before any tree exists.
+
+After the tree, ``flow/scan/scan_ends.tcl`` (called from ``cts_repair.tcl`` for the lane, commit e1d6952)
+traces every chain in the database. A chain whose last flop arrives more than 20 ps from the mean clock
+arrival takes instead the flop of its last 96 that is nearest the mean: that flop's successor takes its
+scan input, and the flop follows the old last one and drives ``scan_out``. No cell is added, and the
+chain file is written again for the scan flush. The window is well inside the sign-off's 48 ps because the
+estimate at this stage reads the late leaves about 13 ps later than the extracted routes did (run 033:
++64.9 ps here against +52.3 ps at sign-off for the same flop).
+
+The lane was built again from run 033's placement (same netlist, same stitch) on 8 threads. The tree
+step moved 15 of the 32 chain ends::
+
+   [INFO FLW-0934] chain 9 ends on u_bank.g_copy[0].g_entry[1].data[82]$_DFF_P_ (+5.6 ps from the mean) instead of u_bank.g_macro[0].u_sram.we$_SDFF_PN0_ (+64.9 ps)
+   [INFO FLW-0934] chain 10 ends on u_bank.g_copy[0].g_entry[1].data[169]$_DFF_P_ (+5.2 ps from the mean) instead of u_bank.g_macro[1].addr[2]$_DFF_P_ (+63.8 ps)
+   [INFO FLW-0934] chain 22 ends on u_bank.g_copy[1].g_entry[1].data[157]$_DFF_P_ (+3.3 ps from the mean) instead of u_bank.g_macro[4].addr[2]$_DFF_P_ (+55.9 ps)
+   [WARNING FLW-0932] chain 0: no flop of its last 96 lies within 20.0 ps of the mean
+   [INFO FLW-0934] chain 0 ends on u_front.sequence_data[8]$_DFFE_PP_ (+41.0 ps from the mean) instead of u_front.u_ingest.seq_spare_data[38]$_DFFE_PP_ (+42.4 ps)
+   [INFO FLW-0935] 15 chain ends moved, mean clock arrival 299.9 ps, window 20.0 ps
+
+Chains 0 to 7 end among the matcher port's input registers, whose own leaves run 20 to 42 ps late in
+this estimate. In run 033 those ends passed at sign-off, as the input registers themselves did.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - run 033
+     - run 034
+   * - setup / hold after the tree (estimate)
+     - +1.4 / +14.3 ps
+     - +1.4 / +14.3 ps
+   * - setup / hold after global route and its repair
+     - -0.1 / +4.4 ps
+     - -4.2 / +15.0 ps
+   * - chain ends moved
+     - none
+     - 15 of 32
