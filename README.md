@@ -17,19 +17,23 @@ Since the release, main carries three RTL changes: the egress output data regist
 (run 032), a lane that no longer stalls a short block for the checksum of the block before it (commit
 f0ad553), and status and configuration crossings that never answer a request twice across a core reset
 (commits cfccca3 and 641378c). The steady-state rate of 4100-byte frames is now checked by the testbench and
-meets the specification (23.94 raw bytes a cycle). Run 033 builds every level on this RTL. Its packer is
-routed and signed off, its lane is routed and in its post-route repair, and its top is not yet built, so the
-lane's and the top's layout figures and flat timing below are still release 1.1's, on the RTL before these
-changes.
+meets the specification (23.94 raw bytes a cycle). Run 033 built every level on this RTL in an empty build
+folder. Its packer gives SIGNOFF PASS. Its lane passes every check but port skew, where two scan chain ends
+sat on the lane's latest clock leaves (`signoff/pending`), so it is OPEN. Its top passes every check of its
+own and fails only the check of its levels (the lane OPEN, and the packer's report older than the crossing
+mends, which the packer's second run cleared) and its record, whose figures were then written into
+`runs/signoff.csv`. Flat timing on run 033 fails on `eg_ready` setup and on the clock arrivals at four
+top-partition edges. Run 034 moves the lane's chain ends after the clock tree (commit e1d6952) and was in
+detailed routing at this commit. The top has not been built on it.
 
 ## Targets and results
 
-Each row names its run. Rows marked run 031 come from release 1.1 (`runs/031_release_1_1.rst`): every level
-built from commit 7bbea09 in an empty build folder by one `make signoff`, with the sign-off runs `signoff run
-signoff/NAME.toml`, `make own-checks` and `make flat-timing` that it runs on the same databases, on the RTL
-before the changes since. Rows marked run 033 come from the current RTL (`runs/033_mends_rebuild.rst`), and
-rows marked CI from `.ci/run` in a clean clone of commit 515f090, whose RTL and testbench are those of this
-commit. SRAM paths rest on the SRAM's typical-only Liberty and are estimates.
+Each row names its run. Rows marked run 033 come from the current RTL (`runs/033_mends_rebuild.rst`): every
+level built in an empty build folder on the RTL of this commit (the top from commit e0fe0fb), with `signoff run
+signoff/NAME.toml`, `make own-checks` and `make flat-timing` on the same databases. Rows marked run 031 come
+from release 1.1 (`runs/031_release_1_1.rst`), and rows marked CI from `.ci/run` in a clean clone of commit
+515f090, whose RTL and testbench are those of this commit. SRAM paths rest on the SRAM's typical-only
+Liberty and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -40,24 +44,24 @@ commit. SRAM paths rest on the SRAM's typical-only Liberty and are estimates.
 | line and branch coverage | 90% (from RTL freeze) | lane and packer 100% and 100%, top 99.6% and 99.6% | sign-off `coverage`, CI |
 | testbench runs | all pass | all pass at every level | sign-off `bench`, CI |
 | mutants caught (all, control), lane / packer / top | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 / 28 of 30, 20 of 20 / 27 of 30, 18 of 20 | sign-off `mutants`, CI |
-| setup slack at SS, lane / packer / top (959.6 ps, OCV and uncertainty in) | at least 0 | +11.5 (SRAM write data, estimate) / +33.2 / +2.5 ps (`eg_ready` into `eg_data[117]`) | run 031 |
-| hold slack at FF, lane / packer / top | at least 0 | +10.6 / +6.6 / +8.4 ps (`eg_ready` into `eg_data[199]`) | run 031 |
-| slew at SS, lane / packer / top | at most 320 ps | pass at every level | run 031 |
-| flat timing, func at SS and FF, shift | clean | fails on `eg_ready` alone: setup -5.7 ps at SS on 12 endpoints (timed from the mean of all levels' registers); hold met (+6.3 ps at FF); every path inside a level and across a partition edge met; registers on each partition edge within 27.9 ps at SS | `make flat-timing`, run 031 |
-| clock skew across partition edges (plan: 30 ps at SS, 15 ps at FF) | within | SS -1.3 to +14.3 ps, FF -7.4 to +10.1 ps from the top's mean | `make clock-skew`, run 031 |
-| bank read latency, all 32 macros | 7 cycles, equal | 7 cycles for every macro | run 031, `doc/read_table.rst` |
-| static IR drop, lane / packer / top | 1.0% / 1.0% / 2.0% | 0.34% / 0.18% / 0.77% | run 031 |
-| router DRC markers, lane / packer / top | 0 | 0 / 0 / 0 | run 031 |
-| utilization at floorplan, lane / packer | 53% / 52% | 53.2% / 52.05% | `make reports`, run 031 |
-| SLVT share per level | at most 25% | 0% at every level | `make reports`, run 031 |
-| outline (die area), lane / packer / top | goals 37,900 / 4,410 / 196,300 um2 | 37,116 / 4,363 / 192,426 um2 | run 031 |
-| top aspect ratio | at most 1.3:1 | 1.01:1 (440.75 x 436.59 um), goal `top_aspect` passes | run 031 |
-| lane aspect ratio | 0.5 to 2.0 | 0.83, goal `lane_aspect` passes | run 031 |
-| sign-off verdict, lane / packer / top | SIGNOFF PASS | PASS / PASS / PASS | run 031 |
-| `signoff run --release`, lane / packer / top | SIGNOFF PASS | PASS / PASS / PASS | run 031 |
-| synthesized cells, lane / packer / top own | 21,000 / 23,000 / 10,000 (estimates) | 46,287 / 11,734 / 16,379 | sign-off `size` figures, run 031 |
-| scan chains, flushed through every chain | at most 300 flops | 166 chains, pass (318 shifts) | `make scan-flush`, run 031 |
-| no control output unknown after reset | required | pass | `make xcheck`, run 031 |
+| setup slack at SS, lane / packer / top (959.6 ps, OCV and uncertainty in) | at least 0 | +19.8 (SRAM write data, estimate) / +33.2 / +12.5 ps (`eg_ready` into `eg_bytes[2]`) | run 033 |
+| hold slack at FF, lane / packer / top | at least 0 | +10.4 / +6.6 / +4.9 ps | run 033 |
+| slew at SS, lane / packer / top | at most 320 ps | pass at every level | run 033 |
+| flat timing, func at SS and FF, shift | clean | fails: setup -6.0 ps at SS on 6 endpoints from `eg_ready` (timed from the mean of all levels' registers), and the registers on four top-partition edges 30.7 to 48.8 ps apart at SS; hold met (+3.8 ps at FF); every path inside a level and across a partition edge met | `make flat-timing`, run 033 |
+| clock skew across partition edges (plan: 30 ps at SS, 15 ps at FF) | within | partition means SS +1.6 to +22.7 ps, FF -14.9 to +1.6 ps from the top's mean (`make clock-skew` passes); the edge registers themselves up to 48.8 ps apart at SS (flat timing) | run 033 |
+| bank read latency, all 32 macros | 7 cycles, equal | 7 cycles for every macro | run 033, `doc/read_table.rst` |
+| static IR drop, lane / packer / top | 1.0% / 1.0% / 2.0% | 0.27% / 0.18% / 0.98% | run 033 |
+| router DRC markers, lane / packer / top | 0 | 0 / 0 / 0 | run 033 |
+| utilization at floorplan, lane / packer | 53% / 52% | 52.95% / 52.05% | `make reports`, run 033 |
+| SLVT share per level | at most 25% | 0% at every level | `make reports`, run 033 |
+| outline (die area), lane / packer / top | goals 37,900 / 4,410 / 196,300 um2 | 37,873 / 4,363 / 196,234 um2 | run 033 |
+| top aspect ratio | at most 1.3:1 | 1.01:1 (440.75 x 445.23 um), goal `top_aspect` passes | run 033 |
+| lane aspect ratio | 0.5 to 2.0 | 0.81, goal `lane_aspect` passes | run 033 |
+| sign-off verdict, lane / packer / top | SIGNOFF PASS | OPEN (port skew) / PASS / FAIL (levels and record) | run 033 |
+| `signoff run --release`, lane / packer / top | SIGNOFF PASS | PASS / PASS / PASS on release 1.1; not run on run 033 | run 031 |
+| synthesized cells, lane / packer / top own | 21,000 / 23,000 / 10,000 (estimates) | 48,723 / 11,734 / 15,141 | sign-off `size` figures, run 033 |
+| scan chains, flushed through every chain | at most 300 flops | 166 chains, pass (318 shifts) | `make scan-flush`, run 033 |
+| no control output unknown after reset | required | pass | `make xcheck`, run 033 |
 
 ## Release 1.1
 
@@ -103,29 +107,30 @@ with its reason from a run or a failing test: no reset on the lane's read-data r
 finished block and early end record (commit f0ad553, run 033) and the crossings' answer after a core reset
 (commits cfccca3 and 641378c, run 033). Each change after the first was reviewed again
 (`doc/design_review.rst`, U1 to U6, E5 to E7, C1 and C2). Release 1.1 (run 031) gives SIGNOFF PASS at every
-level, and `signoff run --release` passes at every level, on the RTL before the last three changes. The
+level, and `signoff run --release` passes at every level, on the RTL before the last three changes. On the
+current RTL (run 033) the packer gives SIGNOFF PASS, and every own check but flat timing passes. The
 steady-state rate of 4100-byte frames is checked by the bench and met (23.94 raw bytes a cycle), and the
 crossings never answer a request twice in 48,960 swept core resets each (`make cdc-bench`).
 
 Open:
 
-- The top on the current RTL (run 033). The packer is routed and signed off on it (its RTL is unchanged, and
-  its cell area, wire length and slacks equal release 1.1's). The lane is routed with no router marker
-  (run 033), and its post-route repair and sign-off had not finished at this commit. The top, with the egress output gates and the mended
-  crossings, has not been built, so it has no sign-off and flat timing has not run on the current RTL. Scripts
-  of earlier repairs are all queries on the database and serve the new layout as they are, so none has been
-  set aside.
-- The `eg_ready` window in flat timing (`signoff/pending`): setup -5.7 ps at SS on 12 egress output
-  registers (runs 027 and 031, release 1.1's egress). The top's own sign-off meets these paths, because it
-  counts the budget from the mean of the top's registers, while flat timing counts it from the mean of every
-  level's registers, about 8 ps later at SS. Runs 022, 024 and 026 tried the load enables, hold mends at the
-  gate input, delay cells on the egress clock branch and pads ahead of it. Runs 029 and 030 replaced the skid
-  and output registers by two output banks (`runs/029_egress_banks.rst`, review E1 to E4), whose select then
-  missed output setup at the top's own sign-off, and they were taken out again. Run 032 put the 256 output
-  data registers behind 16 clock gates, so that `eg_ready` reaches each by one path, into a gate
-  (`runs/032_egress_gates.rst`, review E5 to E7). Estimated to global route on release 1.1's partitions, the
-  top's own setup from `eg_ready` went from -5.6 to +16.1 ps, with hold and the outputs as before. The top
-  of run 033 will be the first routed top with it.
+- Sign-off of the current RTL. Run 033's packer passes. Its lane misses port skew at SS by 4.3 ps: the last
+  flops of scan chains 9 and 10, which drive `scan_out` and are timed as ports in functional mode, sat on
+  the lane's latest clock leaves beside the SRAMs, 52.3 ps from the port registers' mean against 48.0 ps
+  (`signoff/pending`). Run 034 moves every chain end that lies more than 20 ps from the mean after the
+  clock tree (`flow/scan/scan_ends.tcl`); its lane was in detailed routing at this commit, with no top
+  built on it yet. The top of run 033 passes every check of its own. The scripts of earlier post-route
+  repairs are all queries on the database and serve the new layout as they are, so none has been set aside.
+- Flat timing (`signoff/pending`), run 033: setup -6.0 ps at SS on 6 endpoints from `eg_ready` into the
+  egress byte-count registers, and the registers on four top-partition edges clocked 30.7 to 48.8 ps apart
+  at SS against the plan's 30 ps. Both come from the partitions' clock offsets. The top's post-route repair
+  sets each partition's offset with delay buffers at its clock pin, judged at FF, where the lanes of run 033
+  were 17 to 24 ps early; the same buffers make lanes 1 and 3 about 20 ps late at SS. That also moves the
+  flat reference register (the one nearest the mean of all levels' registers) about 57 ps after the top's
+  own mean, which costs the `eg_ready` paths the margin that the top's own sign-off finds (+12.5 ps). The
+  repair's choice of offsets has to weigh both corners, which it does not yet. With the 16 output clock gates of
+  run 032 these paths have +12.5 ps at the top's own sign-off, against +2.5 ps in release 1.1. Earlier attempts are listed in
+  `signoff/pending` and the run records (runs 022 to 032).
 - Mutants neither caught nor proved: lane 12 and top 4 (two mutations of one row-assembly mask comparison,
   which leave stale bytes after a block's last byte in its last encoded row, bytes that the packer's funnel
   overwrites with the checksum word), and top 22 (no reset on the core's request synchronizer of the status
