@@ -131,8 +131,59 @@ tree exists, and these two ended beside the SRAMs on the lane's latest leaves (`
 registers average 276.0 ps. Release 1.1's lane had ended its chains elsewhere. The miss stands in
 ``signoff/pending``, and run 034 moves the chain ends after the tree.
 
-The top was built on this lane and the packer; its sign-off and the project's own checks follow below
-when they have run.
+The top was built from commit e0fe0fb on this lane and the packer, on 8 threads, in 1 hour 52 minutes to
+its views. Its outline is 440.748 x 445.230 um (196,234 um2 against the goal of 196,300), because the lanes
+are 4.3 um taller. Detailed routing took 36 minutes and ended with no marker. The post-route repair set
+the partitions' clock offsets on the extracted routes and added 142 delay cells for short hold endpoints,
+then routed every net again (36 minutes, no marker)::
 
-Not run in this record: the lane's sign-off, the top's build and sign-off, the project's own checks on the
-layout, and flat timing.
+   [INFO FLW-0721] u_lane0: +2.0 ps from the top's mean at SS and -2.7 ps at FF, +0 delay buffers
+   [INFO FLW-0721] u_lane1: +3.6 ps from the top's mean at SS and -17.3 ps at FF, +1 delay buffers
+   [INFO FLW-0721] u_lane2: -14.5 ps from the top's mean at SS and -9.8 ps at FF, +1 delay buffers
+   [INFO FLW-0721] u_lane3: -9.6 ps from the top's mean at SS and -24.0 ps at FF, +2 delay buffers
+   [INFO FLW-0721] u_packer: +1.1 ps from the top's mean at SS and -23.7 ps at FF, +1 delay buffers
+   [INFO FLW-0716] 142 delay cells for short hold endpoints, 2 of them in front of a gate input, 0 endpoints short of setup
+
+The threshold-voltage trim found nothing to swap. ``signoff run signoff/oxpecker_lfa.toml``::
+
+   FAIL  levels       0 of 2 items passed
+         fail lfa_packer: build/signoff_runs/lfa_packer/report.json says PASS, but changed since: rtl/lfa_cfg_cdc.sv, rtl/lfa_status_cdc.sv
+         fail lfa_lane: build/signoff_runs/lfa_lane/report.json says OPEN [open: listed at the block's level]
+   FAIL  record       19 of 21 items passed
+         fail excepted_endpoints: 320, recorded as 312 (within 0.02)
+         fail synth_cells: 15141, recorded as 16379 (within 328)
+   SIGNOFF FAIL oxpecker_lfa (not signed off): 28 passed; failed: levels, record
+
+Every check of the top's own layout passed: setup +12.5 ps at SS (``eg_ready`` into ``eg_bytes[2]``), hold
++4.9 ps at FF (inside the egress), port register skew 37.1 ps, IR drop 0.98%, DRC and LVS. The packer's
+sign-off had run before the crossing mends reached the bench, which every level's sign-off runs, and its
+second run passed (SIGNOFF PASS, 28 passed). The lane is OPEN, which ``signoff/pending`` now lists at the
+top's level too. The top's own cells went from 16,379 to 15,141 with the output gates of run 032, and the
+record now holds this run's top figures. The top's sign-off was not run a second time.
+
+Own checks and flat timing
+--------------------------
+
+``make own-checks`` passed: the scan flush through all 166 chains (318 shifts), the four-state check,
+utilization (52.95% and 52.05%), SLVT share (0% at every level), the floorplan check and clock skew.
+``make flat-timing`` failed::
+
+   flat_timing: func slow setup: WNS -6.0 ps, 6 endpoints
+   flat_timing: edge top / u_lane1: clock arrivals +43.9 ps apart at SS
+   flat_timing: edge top / u_lane2: clock arrivals +30.7 ps apart at SS
+   flat_timing: edge top / u_lane3: clock arrivals +48.8 ps apart at SS
+   flat_timing: edge top / u_packer: clock arrivals +33.3 ps apart at SS
+   FLAT TIMING FAIL (5)
+
+Hold is met everywhere (+3.8 ps at FF), every path inside a level and across a partition edge meets setup,
+and every macro reads in 7 cycles. The six setup misses are ``eg_ready`` into the egress byte-count
+registers, timed from the register nearest the mean of all levels' registers (``u_lane1/rd_data[162]``, at
+580.9 ps in the launch path), which now sits about 57 ps after the top's mean (523.5 ps). The lanes'
+registers average 530.8 to 551.6 ps at SS, because the repair's delay buffers at the lanes' clock pins were
+chosen at FF, where the lanes were 17 to 24 ps early, and make lanes 1 and 3 late at SS. The same offsets
+put the registers on four top-partition edges 30.7 to 48.8 ps apart at SS, while the top's own registers
+on those edges sit about 15 ps before the top's mean. In release 1.1 the edges were within 27.9 ps. The
+repair's choice of offsets has to weigh both corners; that is the next change to the top's flow.
+
+Not run in this record: a second sign-off of the top, ``signoff run --release`` on any level, and the
+top on run 034's lane.

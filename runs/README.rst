@@ -595,3 +595,30 @@ OpenROAD's design area (cells and macros over the core).
      - 0
      - 0
      - 20,215
+   * - 033
+     - oxpecker_lfa
+     - current RTL (output gates, crossing mends) on run 033's partitions; repair with 142 delay cells; sign-off FAIL on levels (lane OPEN) and record only
+     - +12.5 (``eg_ready`` into ``eg_bytes[2]``)
+     - 0
+     - +4.9 (FF)
+     - 0
+     - 0
+     - 159,672
+   * - 033
+     - all, flat
+     - flat timing and own checks on run 033; every own check but flat timing passes; four top-partition edges 30.7 to 48.8 ps apart at SS
+     - -6.0 (``eg_ready`` into ``eg_bytes``)
+     - -0.024
+     - +3.8 (FF)
+     - not run
+     - not run
+     - not run
+   * - 034
+     - lfa_lane
+     - scan chain ends moved after the tree (15 of 32); global route, detailed route running at this record
+     - -4.2 (global route)
+     - -0.004
+     - +15.0 (global route)
+     - 0
+     - not run
+     - 20,113 (global route)
