@@ -185,5 +185,44 @@ put the registers on four top-partition edges 30.7 to 48.8 ps apart at SS, while
 on those edges sit about 15 ps before the top's mean. In release 1.1 the edges were within 27.9 ps. The
 repair's choice of offsets has to weigh both corners; that is the next change to the top's flow.
 
+A read-only probe on the top's final database (registers reached from each partition's pins through the
+top's logic, with the extracted parasitics) shows where the repair's reference goes wrong. It compares each
+partition with the top's mean, while the top's own registers on the partition edges run early, and more so
+at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - top edge registers
+     - their offset from the top's mean, SS / FF
+     - partition after the edge registers, SS / FF
+   * - ``u_lane0``
+     - 19
+     - -14.5 / -21.6 ps
+     - +16.1 / +18.2 ps
+   * - ``u_lane1``
+     - 19
+     - -16.0 / -35.5 ps
+     - +35.9 / +27.2 ps
+   * - ``u_lane2``
+     - 19
+     - -14.2 / -21.7 ps
+     - +21.8 / +23.3 ps
+   * - ``u_lane3``
+     - 19
+     - -18.0 / -36.8 ps
+     - +40.7 / +30.8 ps
+   * - ``u_packer``
+     - 318
+     - -15.9 / -19.5 ps
+     - +33.4 / +4.6 ps
+
+So the pads that the repair added at FF moved lanes 1 and 3 away from the registers they talk to at both
+corners. Taking them out helps those edges, but the lanes also meet the packer (within 18.7 ps at SS now)
+and the matcher ports (``ports -> u_lane1`` +27.4 ps at SS), which an earlier lane clock costs. The next
+top build needs either the edge registers on the top's mean or a repair that judges every edge of a
+partition at both corners; neither has been tried.
+
 Not run in this record: a second sign-off of the top, ``signoff run --release`` on any level, and the
 top on run 034's lane.
