@@ -42,3 +42,22 @@ this estimate. In run 033 those ends passed at sign-off, as the input registers 
    * - chain ends moved
      - none
      - 15 of 32
+   * - detailed route
+     - 85 min, no marker
+     - 71 min (beside the top's sign-off), no marker
+   * - repair's reading on the routed database, setup / hold / slew violations
+     - -3.9 / +10.5 ps / 49
+     - +19.1 / +9.9 ps / 50
+
+The repair mended the slew violations with one buffer (two nets) and routed every net again from its
+guides on 14 threads.
+That route took 49 minutes and ended with no marker, after a tail of passes with 3 to 9 markers
+(19,098, 3,290, 2,714, 194, 26, then 9 down to 0 in 21 more passes). The repair's own reading after it::
+
+   repaired:
+   worst slack max 18.0
+   worst slack min 10.2
+   [INFO FLW-0702] repaired: 0 slew and 0 capacitance violations
+
+Not run in this record: the lane's GDS and views were being written when it was committed, and its
+sign-off, a top on it and flat timing have not run.

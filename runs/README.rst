@@ -615,10 +615,10 @@ OpenROAD's design area (cells and macros over the core).
      - not run
    * - 034
      - lfa_lane
-     - scan chain ends moved after the tree (15 of 32); global route, detailed route running at this record
-     - -4.2 (global route)
-     - -0.004
-     - +15.0 (global route)
+     - scan chain ends moved after the tree (15 of 32); routed with no marker, repaired with every net routed again; sign-off not run
+     - +18.0 (repair's reading)
      - 0
-     - not run
+     - +10.2 (FF, repair's reading)
+     - 0
+     - 0
      - 20,113 (global route)

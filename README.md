@@ -23,8 +23,9 @@ sat on the lane's latest clock leaves (`signoff/pending`), so it is OPEN. Its to
 own and fails only the check of its levels (the lane OPEN, and the packer's report older than the crossing
 mends, which the packer's second run cleared) and its record, whose figures were then written into
 `runs/signoff.csv`. Flat timing on run 033 fails on `eg_ready` setup and on the clock arrivals at four
-top-partition edges. Run 034 moves the lane's chain ends after the clock tree (commit e1d6952) and was in
-detailed routing at this commit. The top has not been built on it.
+top-partition edges. Run 034 moves the lane's chain ends after the clock tree (commit e1d6952). Its lane is
+routed and repaired with no router marker (setup +18.0 ps and hold +10.2 ps in the repair's own reading),
+and its sign-off and a top built on it have not run yet.
 
 ## Targets and results
 
@@ -118,7 +119,7 @@ Open:
   flops of scan chains 9 and 10, which drive `scan_out` and are timed as ports in functional mode, sat on
   the lane's latest clock leaves beside the SRAMs, 52.3 ps from the port registers' mean against 48.0 ps
   (`signoff/pending`). Run 034 moves every chain end that lies more than 20 ps from the mean after the
-  clock tree (`flow/scan/scan_ends.tcl`); its lane was in detailed routing at this commit, with no top
+  clock tree (`flow/scan/scan_ends.tcl`); its lane is routed and repaired, with no sign-off and no top
   built on it yet. The top of run 033 passes every check of its own. The scripts of earlier post-route
   repairs are all queries on the database and serve the new layout as they are, so none has been set aside.
 - Flat timing (`signoff/pending`), run 033: setup -6.0 ps at SS on 6 endpoints from `eg_ready` into the
