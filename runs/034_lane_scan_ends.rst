@@ -59,5 +59,5 @@ That route took 49 minutes and ended with no marker, after a tail of passes with
    worst slack min 10.2
    [INFO FLW-0702] repaired: 0 slew and 0 capacitance violations
 
-Not run in this record: the lane's GDS and views were being written when it was committed, and its
-sign-off, a top on it and flat timing have not run.
+``make lfa_lane-views`` then wrote its GDS and views. Not run in this record: the lane's sign-off, a top
+built on it, and flat timing.
