@@ -32,3 +32,198 @@ proc ::partition_latency { inst corner } {
 proc ::weighted_latency { slow fast } {
   return [expr {($slow + 2.0 * $fast) / 3.0}]
 }
+
+# partition edges
+# The top's registers that a partition talks to are the ones that decide its clock offset,
+# and they do not follow the top's mean. On run 033's routes they ran 14 to 18 ps ahead of
+# it at SS and 20 to 37 ps at FF, while the entry registers of the egress FIFO, most of the
+# top's registers, ran late. A partition is therefore compared with the top registers
+# reached from its outputs, and reaching its inputs, through logic alone.
+proc ::edge_registers { inst } {
+  set registers [dict create]
+  foreach forward {1 0} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND CLOCK} } {
+        continue
+      }
+      if { $forward ? [$iterm isOutputSignal] : [$iterm isInputSignal] } {
+        lappend nets [$iterm getNet]
+      }
+    }
+    set seen [dict create]
+    for { set index 0 } { $index < [llength $nets] } { incr index } {
+      set net [lindex $nets $index]
+      if { [dict exists $seen [$net getName]] || [$net getSigType] in {POWER GROUND CLOCK} } {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if { $forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal] } {
+          continue
+        }
+        set cell [$iterm getInst]
+        set master [$cell getMaster]
+        if { [$master isBlock] } {
+          continue
+        }
+        if { [$cell findITerm CLK] ne "NULL" && ![string match ICG* [$master getName]] } {
+          dict set registers [$cell getName] 1
+          continue
+        }
+        foreach other [$cell getITerms] {
+          if { [$other getNet] ne "NULL" && ($forward ? [$other isOutputSignal] : [$other isInputSignal]) } {
+            lappend nets [$other getNet]
+          }
+        }
+      }
+    }
+  }
+  if { [dict size $registers] == 0 } {
+    utl::error FLW 518 "No top register exchanges data with [$inst getName]."
+  }
+  return [dict keys $registers]
+}
+
+# Mean clock arrival of registers at one corner, in ps
+# Registers on pclk (the status and configuration crossings) are left out.
+proc ::register_mean { registers corner } {
+  set total 0.0
+  set count 0
+  foreach name $registers {
+    set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $name/CLK] vertices] 0] rise 1]
+    if { [dict exists $arrivals clk] } {
+      set total [expr {$total + [dict get $arrivals clk $corner] * 1e12}]
+      incr count
+    }
+  }
+  if { $count == 0 } {
+    utl::error FLW 519 "None of [llength $registers] registers has a clock arrival on clk at $corner."
+  }
+  return [expr {$total / $count}]
+}
+
+# Delay buffers that drive only a partition's clock pin, nearest the pin first
+proc ::pin_pads { pin } {
+  set pads {}
+  while { 1 } {
+    set net [$pin getNet]
+    set driver [lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }] 0]
+    if { $driver eq "" || ![string match clock_pad_* [$driver getName]] || [llength [$net getITerms]] != 2 } {
+      return $pads
+    }
+    lappend pads [$driver getName]
+    set pin [$driver findITerm A]
+  }
+}
+
+# Delay buffers to add (or, below zero, to take out) at each partition's clock pin
+# The counts are chosen together, since a lane meets both the top and the packer. Each
+# partition is held against its edge registers, and each lane against the packer's mean,
+# at SS and FF, in shares of the offset budgets (30 ps at SS, 15 ps at FF). A share over
+# one at SS is weighed first, because flat timing fails an edge whose registers lie more
+# than 30 ps apart at SS, while hold at FF is mended by delay cells out of the setup
+# margin that the edges keep for the offset. Then the largest share of either budget
+# decides, then the number of changes. No change is made unless a set of counts does
+# clearly better than the present one. The offsets give {name {slow fast}} against the
+# edge registers, the latencies {name {slow fast}} each partition's mean, and removable
+# {name count} the pads that can go.
+set ::pad_delay [dict create slow 15.5 fast 10.0]
+set ::offset_budget [dict create slow 30.0 fast 15.0]
+
+proc ::pad_key { names counts offsets latencies packer } {
+  set shares [dict create slow 0.0 fast 0.0]
+  set packer_count [lindex $counts [lsearch -exact $names $packer]]
+  foreach name $names count $counts {
+    foreach corner {slow fast} {
+      set pad [dict get $::pad_delay $corner]
+      set terms [list [expr {[dict get $offsets $name $corner] + $count * $pad}]]
+      if { $name ne $packer } {
+        lappend terms [expr {[dict get $latencies $name $corner] - [dict get $latencies $packer $corner] \
+                               + ($count - $packer_count) * $pad}]
+      }
+      foreach term $terms {
+        dict set shares $corner [expr {max([dict get $shares $corner], abs($term) / [dict get $::offset_budget $corner])}]
+      }
+    }
+  }
+  set excess [expr {max(0.0, [dict get $shares slow] - 1.0)}]
+  set largest [expr {max([dict get $shares slow], [dict get $shares fast])}]
+  set moves [tcl::mathop::+ {*}[lmap count $counts {expr {abs($count)}}]]
+  return [list $excess $largest $moves]
+}
+
+proc ::better { key other } {
+  lassign $key excess largest moves
+  lassign $other other_excess other_largest other_moves
+  if { abs($excess - $other_excess) > 0.01 } {
+    return [expr {$excess < $other_excess}]
+  }
+  if { abs($largest - $other_largest) > 0.01 } {
+    return [expr {$largest < $other_largest}]
+  }
+  return [expr {$moves < $other_moves}]
+}
+
+proc ::pad_counts { offsets latencies removable packer } {
+  set names [dict keys $offsets]
+  set choices {{}}
+  foreach name $names {
+    set longer {}
+    foreach choice $choices {
+      for { set count [expr {-[dict get $removable $name]}] } { $count <= 3 } { incr count } {
+        lappend longer [concat $choice $count]
+      }
+    }
+    set choices $longer
+  }
+  set present [lrepeat [llength $names] 0]
+  set present_key [::pad_key $names $present $offsets $latencies $packer]
+  set best $present
+  set best_key $present_key
+  foreach choice $choices {
+    set key [::pad_key $names $choice $offsets $latencies $packer]
+    if { [::better $key $best_key] } {
+      set best $choice
+      set best_key $key
+    }
+  }
+  lassign $present_key present_excess present_largest
+  lassign $best_key best_excess best_largest
+  if { $best_excess > $present_excess - 0.01 && $best_largest > $present_largest - 0.05 } {
+    set best $present
+  }
+  set result [dict create]
+  foreach name $names count $best {
+    dict set result $name $count
+  }
+  return $result
+}
+
+# Offsets of each partition from its edge registers, and its latency, at SS and FF
+# The register mean comes first, because it brings the arrivals up to date.
+proc ::edge_offsets { partitions edges } {
+  mean_clock_arrival clk slow
+  set offsets [dict create]
+  set latencies [dict create]
+  foreach inst $partitions {
+    set name [$inst getName]
+    foreach corner {slow fast} {
+      set latency [::partition_latency $inst $corner]
+      dict set latencies $name $corner $latency
+      dict set offsets $name $corner [expr {$latency - [::register_mean [dict get $edges $name] $corner]}]
+    }
+  }
+  return [list $offsets $latencies]
+}
+
+proc ::report_offsets { id when partitions edges offsets latencies } {
+  set slow_mean [mean_clock_arrival clk slow]
+  set fast_mean [mean_clock_arrival clk fast]
+  foreach inst $partitions {
+    set name [$inst getName]
+    utl::info FLW $id [format "%s %s: %+.1f ps from its %d edge registers at SS and %+.1f ps at FF, %+.1f and %+.1f ps from the top's mean" \
+      $name $when [dict get $offsets $name slow] [llength [dict get $edges $name]] [dict get $offsets $name fast] \
+      [expr {[dict get $latencies $name slow] - $slow_mean}] [expr {[dict get $latencies $name fast] - $fast_mean}]]
+  }
+}

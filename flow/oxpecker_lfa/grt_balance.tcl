@@ -4,86 +4,66 @@ source /opt/signoff/sdc.tcl
 source [file join [file dirname [info script]] clock_latency.tcl]
 
 # The tree was balanced on placement parasitics, with clock wires estimated on M5. On the
-# global routes the top's own trees come out slower than that estimate, and the short
-# branches to the partition clock pins less so, which leaves the partitions early. Each
-# partition is brought back to the top's register mean here, in the weighted latency of
-# the balance, by delay buffers added at its clock pin or removed from there.
+# global routes the top's own trees come out slower than that estimate, and unevenly, so
+# each partition is set again against the top registers on its edges and against the
+# packer, by delay buffers added at its clock pin or removed from there.
 set block [ord::get_db_block]
 set pad_cell BUFx4f_ASAP7_75t_L
-set step 12.0
 set added 0
-
-# The register mean comes first, because it brings the arrivals up to date.
-proc ::offsets { inst } {
-  set slow_mean [mean_clock_arrival clk slow]
-  set fast_mean [mean_clock_arrival clk fast]
-  return [list [expr {[::partition_latency $inst slow] - $slow_mean}] [expr {[::partition_latency $inst fast] - $fast_mean}]]
-}
 
 set partitions [lmap inst [$block getInsts] {
   expr {[[$inst getMaster] isBlock] ? $inst : [continue]}
 }]
+set packer [lindex [lmap inst $partitions {
+  expr {[[$inst getMaster] getName] eq "lfa_packer" ? [$inst getName] : [continue]}
+}] 0]
+set edges [dict create]
+foreach inst $partitions {
+  dict set edges [$inst getName] [::edge_registers $inst]
+}
 
 # Buffer insertion places each new cell through the detailed placer, which this step has
 # not started yet, so it legalizes the placement first and finds it unchanged.
 detailed_placement {*}[env_var_or_empty LEGALIZE_ARGS]
 
 estimate_parasitics -global_routing
-foreach inst $partitions {
-  lassign [::offsets $inst] slow fast
-  utl::info FLW 611 [format "%s before: %+.1f ps from the top's mean at SS, %+.1f ps at FF" \
-    [$inst getName] $slow $fast]
-}
+lassign [::edge_offsets $partitions $edges] offsets latencies
+::report_offsets 611 before $partitions $edges $offsets $latencies
 
 # Each change to the netlist goes inside an incremental global route, or the parasitics
 # of the routes no longer match it (EST-0104).
 foreach round {1 2} {
-  global_route -start_incremental
-  set changed 0
+  set removable [dict create]
   foreach inst $partitions {
-    set count [expr {-round([::weighted_latency {*}[::offsets $inst]] / $step)}]
-    set pin [$inst findITerm clk]
-    if { $count > 0 } {
-      lassign [$pin getAvgXY] -> x y
-      for { set index 0 } { $index < $count } { incr index } {
-        insert_buffer -net [[$pin getNet] getName] -load_pins [get_pins [$inst getName]/clk] \
-          -buffer_cell $pad_cell -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-          -buffer_name clock_pad_route_$added
-        incr added
-        incr changed
-      }
-    }
+    dict set removable [$inst getName] [llength [::pin_pads [$inst findITerm clk]]]
+  }
+  set counts [::pad_counts $offsets $latencies $removable $packer]
+  utl::info FLW 614 "round $round: delay buffers at the partition clock pins $counts"
+  if { [llength [lsearch -all -exact -not [dict values $counts] 0]] == 0 } {
+    break
+  }
 
-    # Only a delay buffer from the balance that drives the pin alone is taken out.
-    for { set index 0 } { $index < -$count } { incr index } {
-      set driver [lindex [lmap iterm [[$pin getNet] getITerms] {
-        expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}
-      }] 0]
-      if { $driver eq "" || ![string match clock_pad_* [$driver getName]] \
-             || [llength [[$pin getNet] getITerms]] != 2 } {
-        break
-      }
-      set name [$driver getName]
+  global_route -start_incremental
+  foreach inst $partitions {
+    set count [dict get $counts [$inst getName]]
+    set pin [$inst findITerm clk]
+    lassign [$pin getAvgXY] -> x y
+    for { set index 0 } { $index < $count } { incr index } {
+      insert_buffer -net [[$pin getNet] getName] -load_pins [get_pins [$inst getName]/clk] \
+        -buffer_cell $pad_cell -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name clock_pad_route_$added
+      incr added
+    }
+    foreach name [lrange [::pin_pads $pin] 0 [expr {-$count - 1}]] {
       remove_buffers $name
-      if { [$block findInst $name] ne "NULL" } {
-        break
-      }
-      incr changed
     }
   }
   detailed_placement {*}[env_var_or_empty LEGALIZE_ARGS]
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_clock_balance.rpt
   estimate_parasitics -global_routing
-  if { $changed == 0 } {
-    break
-  }
+  lassign [::edge_offsets $partitions $edges] offsets latencies
 }
-
-foreach inst $partitions {
-  lassign [::offsets $inst] slow fast
-  utl::info FLW 612 [format "%s after: %+.1f ps from the top's mean at SS, %+.1f ps at FF" \
-    [$inst getName] $slow $fast]
-}
+::report_offsets 612 after $partitions $edges $offsets $latencies
 
 # hold margin at the partition edges
 # Paths that start or end at a partition are held to 15 ps of hold slack at SS and FF, 10 ps
