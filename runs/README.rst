@@ -615,10 +615,10 @@ OpenROAD's design area (cells and macros over the core).
      - not run
    * - 034
      - lfa_lane
-     - scan chain ends moved after the tree (15 of 32); routed with no marker, repaired with every net routed again; sign-off not run
-     - +18.0 (repair's reading)
+     - scan chain ends moved after the tree (15 of 32); routed with no marker, repaired with every net routed again; sign-off PASS (port skew 22.9 ps)
+     - +18.0
      - 0
-     - +10.2 (FF, repair's reading)
+     - +10.2 (FF)
      - 0
      - 0
      - 20,113 (global route)
