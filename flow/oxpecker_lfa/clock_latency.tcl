@@ -119,50 +119,54 @@ proc ::pin_pads { pin } {
 
 # Delay buffers to add (or, below zero, to take out) at each partition's clock pin
 # The counts are chosen together, since a lane meets both the top and the packer. Each
-# partition is held against its edge registers, and each lane against the packer's mean,
-# at SS and FF, in shares of the offset budgets (30 ps at SS, 15 ps at FF). A share over
-# one at SS is weighed first, because flat timing fails an edge whose registers lie more
-# than 30 ps apart at SS, while hold at FF is mended by delay cells out of the setup
-# margin that the edges keep for the offset. Then the largest share of either budget
-# decides, then the number of changes. No change is made unless a set of counts does
-# clearly better than the present one. The offsets give {name {slow fast}} against the
-# edge registers, the latencies {name {slow fast}} each partition's mean, and removable
-# {name count} the pads that can go.
+# partition is held against its edge registers and each lane against the packer's mean,
+# 30 ps apart at most at SS, which flat timing checks, and every partition against the
+# top's mean, 30 ps at SS and 15 ps at FF, as the plan's edge budget and the clock skew
+# report ask. The top's edge registers do not follow its mean, and where both cannot be
+# met, flat timing comes first. Then the largest share of any budget decides (the edge
+# registers at FF against 15 ps too), then the number of changes. No change is made
+# unless a set of counts does clearly better than the present one. The offsets give
+# {name {slow fast}} against the edge registers, the latencies {name {slow fast}} each
+# partition's mean against the top's, and removable {name count} the pads that can go.
 set ::pad_delay [dict create slow 15.5 fast 10.0]
 set ::offset_budget [dict create slow 30.0 fast 15.0]
 
 proc ::pad_key { names counts offsets latencies packer } {
-  set shares [dict create slow 0.0 fast 0.0]
+  set flat 0.0
+  set mean 0.0
+  set largest 0.0
   set packer_count [lindex $counts [lsearch -exact $names $packer]]
   foreach name $names count $counts {
     foreach corner {slow fast} {
       set pad [dict get $::pad_delay $corner]
-      set terms [list [expr {[dict get $offsets $name $corner] + $count * $pad}]]
+      set budget [dict get $::offset_budget $corner]
+      set shares [list [expr {abs([dict get $offsets $name $corner] + $count * $pad) / $budget}]]
       if { $name ne $packer } {
-        lappend terms [expr {[dict get $latencies $name $corner] - [dict get $latencies $packer $corner] \
-                               + ($count - $packer_count) * $pad}]
+        lappend shares [expr {abs([dict get $latencies $name $corner] - [dict get $latencies $packer $corner] \
+                                    + ($count - $packer_count) * $pad) / $budget}]
       }
-      foreach term $terms {
-        dict set shares $corner [expr {max([dict get $shares $corner], abs($term) / [dict get $::offset_budget $corner])}]
+      if { $corner eq "slow" } {
+        foreach share $shares {
+          set flat [expr {$flat + max(0.0, $share - 1.0)}]
+        }
       }
+      set against_mean [expr {abs([dict get $latencies $name $corner] + $count * $pad) / $budget}]
+      set mean [expr {$mean + max(0.0, $against_mean - 1.0)}]
+      set largest [tcl::mathfunc::max $largest $against_mean {*}$shares]
     }
   }
-  set excess [expr {max(0.0, [dict get $shares slow] - 1.0)}]
-  set largest [expr {max([dict get $shares slow], [dict get $shares fast])}]
   set moves [tcl::mathop::+ {*}[lmap count $counts {expr {abs($count)}}]]
-  return [list $excess $largest $moves]
+  return [list $flat $mean $largest $moves]
 }
 
+# key order: flat excess, mean excess, largest share, moves
 proc ::better { key other } {
-  lassign $key excess largest moves
-  lassign $other other_excess other_largest other_moves
-  if { abs($excess - $other_excess) > 0.01 } {
-    return [expr {$excess < $other_excess}]
+  foreach value [lrange $key 0 2] other_value [lrange $other 0 2] {
+    if { abs($value - $other_value) > 0.01 } {
+      return [expr {$value < $other_value}]
+    }
   }
-  if { abs($largest - $other_largest) > 0.01 } {
-    return [expr {$largest < $other_largest}]
-  }
-  return [expr {$moves < $other_moves}]
+  return [expr {[lindex $key 3] < [lindex $other 3]}]
 }
 
 proc ::pad_counts { offsets latencies removable packer } {
@@ -188,9 +192,9 @@ proc ::pad_counts { offsets latencies removable packer } {
       set best_key $key
     }
   }
-  lassign $present_key present_excess present_largest
-  lassign $best_key best_excess best_largest
-  if { $best_excess > $present_excess - 0.01 && $best_largest > $present_largest - 0.05 } {
+  lassign $present_key present_flat present_mean present_largest
+  lassign $best_key best_flat best_mean best_largest
+  if { $best_flat > $present_flat - 0.01 && $best_mean > $present_mean - 0.01 && $best_largest > $present_largest - 0.05 } {
     set best $present
   }
   set result [dict create]
@@ -200,17 +204,17 @@ proc ::pad_counts { offsets latencies removable packer } {
   return $result
 }
 
-# Offsets of each partition from its edge registers, and its latency, at SS and FF
+# Offsets of each partition from its edge registers and from the top's mean, at SS and FF
 # The register mean comes first, because it brings the arrivals up to date.
 proc ::edge_offsets { partitions edges } {
-  mean_clock_arrival clk slow
   set offsets [dict create]
   set latencies [dict create]
-  foreach inst $partitions {
-    set name [$inst getName]
-    foreach corner {slow fast} {
+  foreach corner {slow fast} {
+    set top_mean [mean_clock_arrival clk $corner]
+    foreach inst $partitions {
+      set name [$inst getName]
       set latency [::partition_latency $inst $corner]
-      dict set latencies $name $corner $latency
+      dict set latencies $name $corner [expr {$latency - $top_mean}]
       dict set offsets $name $corner [expr {$latency - [::register_mean [dict get $edges $name] $corner]}]
     }
   }
@@ -218,12 +222,10 @@ proc ::edge_offsets { partitions edges } {
 }
 
 proc ::report_offsets { id when partitions edges offsets latencies } {
-  set slow_mean [mean_clock_arrival clk slow]
-  set fast_mean [mean_clock_arrival clk fast]
   foreach inst $partitions {
     set name [$inst getName]
     utl::info FLW $id [format "%s %s: %+.1f ps from its %d edge registers at SS and %+.1f ps at FF, %+.1f and %+.1f ps from the top's mean" \
       $name $when [dict get $offsets $name slow] [llength [dict get $edges $name]] [dict get $offsets $name fast] \
-      [expr {[dict get $latencies $name slow] - $slow_mean}] [expr {[dict get $latencies $name fast] - $fast_mean}]]
+      [dict get $latencies $name slow] [dict get $latencies $name fast]]
   }
 }
