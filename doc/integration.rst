@@ -17,11 +17,12 @@ sections below say where that matters to the chip.
 The RTL on main has changed since release 1.1. A lane now takes a short block without waiting for the
 previous block's checksum, the status and configuration crossings never answer a request twice across a
 core reset, and the egress output data registers sit behind 16 clock gates. The block's ports are the
-same. Its layout on main (run 033) is not signed off: the lane misses port skew on two scan chain ends, and
-flat timing misses ``eg_ready`` setup by 6.0 ps and finds four top-partition edges clocked up to 48.8 ps
-apart at SS. The lanes of run 033 are 216.00 um tall, so the block grows to 440.748 x 445.23 um and the
-partitions move as the design plan's section Floorplan gives. The figures in these notes are release
-1.1's until a layout of main is signed off.
+same. On main every level of the layout gives SIGNOFF PASS (packer run 033, lane run 034, top run 035), and
+every partition edge lies within 30 ps at SS, but flat timing still misses ``eg_ready`` setup by 9.2 ps at
+SS, so the block is not signed off, and this layout is not a release. The lanes since run 033 are
+216.00 um tall, so the block grows to 440.748 x 445.23 um and the partitions move as the design plan's
+section Floorplan gives. The figures in these notes are release 1.1's until a layout of main is signed
+off.
 
 Outline and pins
 ----------------

@@ -202,7 +202,10 @@ stage.
 The clock enters on the south edge below the central column and runs up the column to a balanced top tree. The
 tree drives the five partition clock pins and the top's own registers, so that registers on both sides of
 every partition edge see the same mean arrival. Each partition builds its own tree to one common insertion delay
-target. The SRAM clock pins hang on the lane's register tree about 60 ps early, because the SRAM's 50 ps hold
+target. The top's branches drift apart on the routes, and its registers on a partition's edges need not
+follow its mean, so after global and after detailed routing each partition clock pin gets delay buffers
+added or taken out against the top registers on that partition's edges and, for a lane, against the
+packer, within 30 ps at SS, and then against the top's mean as far as the edge budget below allows. The SRAM clock pins hang on the lane's register tree about 60 ps early, because the SRAM's 50 ps hold
 time would otherwise cost several hold buffers on each of its 264 inputs.
 
 Clock gates come in two kinds at the top. The FIFO's entry gates and the slice gate each drive a tree of

@@ -622,3 +622,21 @@ OpenROAD's design area (cells and macros over the core).
      - 0
      - 0
      - 20,113 (global route)
+   * - 035
+     - oxpecker_lfa
+     - on run 034's lane; partition clock pads chosen against the top registers on each edge and the packer (global route) and the top's mean at FF (repair); 5 hold delay cells; sign-off PASS
+     - +3.7 (``scan_out[105]``, functional mode; ``eg_ready`` +9.6)
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0
+     - 159,671
+   * - 035
+     - all, flat
+     - flat timing and own checks on run 035; every own check but flat timing passes; every partition edge within 30 ps at SS (16.9 to 26.6 ps)
+     - -9.2 (``eg_ready`` into ``eg_bytes``, 24 endpoints)
+     - -0.149
+     - +3.4 (FF)
+     - not run
+     - not run
+     - not run

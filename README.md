@@ -17,23 +17,23 @@ Since the release, main carries three RTL changes: the egress output data regist
 (run 032), a lane that no longer stalls a short block for the checksum of the block before it (commit
 f0ad553), and status and configuration crossings that never answer a request twice across a core reset
 (commits cfccca3 and 641378c). The steady-state rate of 4100-byte frames is now checked by the testbench and
-meets the specification (23.94 raw bytes a cycle). Run 033 built every level on this RTL in an empty build
-folder. Its packer gives SIGNOFF PASS. Its lane passes every check but port skew, where two scan chain ends
-sat on the lane's latest clock leaves (`signoff/pending`), so it is OPEN. Its top passes every check of its
-own and fails only the check of its levels (the lane OPEN, and the packer's report older than the crossing
-mends, which the packer's second run cleared) and its record, whose figures were then written into
-`runs/signoff.csv`. Flat timing on run 033 fails on `eg_ready` setup and on the clock arrivals at four
-top-partition edges. Run 034 moves the lane's chain ends after the clock tree (commit e1d6952). Its lane is
-routed and repaired with no router marker (setup +18.0 ps and hold +10.2 ps in the repair's own reading),
-and its sign-off and a top built on it have not run yet.
+meets the specification (23.94 raw bytes a cycle). On this RTL every level now gives SIGNOFF PASS: the
+packer of run 033, the lane of run 034 (its scan chain ends moved after the clock tree, commit e1d6952) and
+the top of run 035 built on that lane (its partition clock offsets set against the top registers on each
+edge, commits ce5f66e and 262f957). Every own check passes on run 035 but flat timing, which still misses
+setup at SS by 9.2 ps on 24 endpoints from `eg_ready`, while every partition edge now lies within its 30 ps
+window (`signoff/pending`). These layouts were built stage by stage in one build folder, not by one `make
+signoff` from a clean checkout, so they are not a release.
 
 ## Targets and results
 
-Each row names its run. Rows marked run 033 come from the current RTL (`runs/033_mends_rebuild.rst`): every
-level built in an empty build folder on the RTL of this commit (the top from commit e0fe0fb), with `signoff run
-signoff/NAME.toml`, `make own-checks` and `make flat-timing` on the same databases. Rows marked run 031 come
-from release 1.1 (`runs/031_release_1_1.rst`), and rows marked CI from `.ci/run` in a clean clone of commit
-515f090, whose RTL and testbench are those of this commit. SRAM paths rest on the SRAM's typical-only
+Each row names its run, and every run below is on the RTL of this commit. Rows marked run 035 take the
+packer of run 033 (`runs/033_mends_rebuild.rst`), the lane of run 034 (`runs/034_lane_scan_ends.rst`) and the
+top of run 035 (`runs/035_top_edge_offsets.rst`; global route with the scripts of commit ce5f66e, post-route
+repair with those of commit 262f957), each judged by `signoff run signoff/NAME.toml`, with `make own-checks`
+and `make flat-timing` on the same databases. Rows marked run 031 come from release 1.1
+(`runs/031_release_1_1.rst`), and rows marked CI from `.ci/run` in a clean clone of commit 52c2944, whose RTL
+and testbench are those of this commit. SRAM paths rest on the SRAM's typical-only
 Liberty and are estimates.
 
 | target | specification | measured | run |
@@ -45,24 +45,24 @@ Liberty and are estimates.
 | line and branch coverage | 90% (from RTL freeze) | lane and packer 100% and 100%, top 99.6% and 99.6% | sign-off `coverage`, CI |
 | testbench runs | all pass | all pass at every level | sign-off `bench`, CI |
 | mutants caught (all, control), lane / packer / top | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 / 28 of 30, 20 of 20 / 27 of 30, 18 of 20 | sign-off `mutants`, CI |
-| setup slack at SS, lane / packer / top (959.6 ps, OCV and uncertainty in) | at least 0 | +19.8 (SRAM write data, estimate) / +33.2 / +12.5 ps (`eg_ready` into `eg_bytes[2]`) | run 033 |
-| hold slack at FF, lane / packer / top | at least 0 | +10.4 / +6.6 / +4.9 ps | run 033 |
-| slew at SS, lane / packer / top | at most 320 ps | pass at every level | run 033 |
-| flat timing, func at SS and FF, shift | clean | fails: setup -6.0 ps at SS on 6 endpoints from `eg_ready` (timed from the mean of all levels' registers), and the registers on four top-partition edges 30.7 to 48.8 ps apart at SS; hold met (+3.8 ps at FF); every path inside a level and across a partition edge met | `make flat-timing`, run 033 |
-| clock skew across partition edges (plan: 30 ps at SS, 15 ps at FF) | within | partition means SS +1.6 to +22.7 ps, FF -14.9 to +1.6 ps from the top's mean (`make clock-skew` passes); the edge registers themselves up to 48.8 ps apart at SS (flat timing) | run 033 |
-| bank read latency, all 32 macros | 7 cycles, equal | 7 cycles for every macro | run 033, `doc/read_table.rst` |
-| static IR drop, lane / packer / top | 1.0% / 1.0% / 2.0% | 0.27% / 0.18% / 0.98% | run 033 |
-| router DRC markers, lane / packer / top | 0 | 0 / 0 / 0 | run 033 |
-| utilization at floorplan, lane / packer | 53% / 52% | 52.95% / 52.05% | `make reports`, run 033 |
-| SLVT share per level | at most 25% | 0% at every level | `make reports`, run 033 |
-| outline (die area), lane / packer / top | goals 37,900 / 4,410 / 196,300 um2 | 37,873 / 4,363 / 196,234 um2 | run 033 |
-| top aspect ratio | at most 1.3:1 | 1.01:1 (440.75 x 445.23 um), goal `top_aspect` passes | run 033 |
-| lane aspect ratio | 0.5 to 2.0 | 0.81, goal `lane_aspect` passes | run 033 |
-| sign-off verdict, lane / packer / top | SIGNOFF PASS | OPEN (port skew) / PASS / FAIL (levels and record) | run 033 |
-| `signoff run --release`, lane / packer / top | SIGNOFF PASS | PASS / PASS / PASS on release 1.1; not run on run 033 | run 031 |
-| synthesized cells, lane / packer / top own | 21,000 / 23,000 / 10,000 (estimates) | 48,723 / 11,734 / 15,141 | sign-off `size` figures, run 033 |
-| scan chains, flushed through every chain | at most 300 flops | 166 chains, pass (318 shifts) | `make scan-flush`, run 033 |
-| no control output unknown after reset | required | pass | `make xcheck`, run 033 |
+| setup slack at SS, lane / packer / top (959.6 ps, OCV and uncertainty in) | at least 0 | +18.0 (SRAM write data, estimate) / +33.2 / +3.7 ps (`scan_out[105]` in functional mode; `eg_ready` +9.6 ps) | run 035 |
+| hold slack at FF, lane / packer / top | at least 0 | +10.2 / +6.6 / +8.6 ps | run 035 |
+| slew at SS, lane / packer / top | at most 320 ps | pass at every level | run 035 |
+| flat timing, func at SS and FF, shift | clean | fails: setup -9.2 ps at SS on 24 endpoints from `eg_ready` (timed from the register nearest the mean of all levels' registers, about 19 ps after the top's own); hold met (+3.4 ps at FF); every path inside a level and across a partition edge met | `make flat-timing`, run 035 |
+| clock skew across partition edges (plan: 30 ps at SS, 15 ps at FF) | within | edge registers 16.9 to 26.6 ps apart (top and partitions) and 19.1 to 23.7 ps (packer and lanes) at SS (flat timing); partition means +8.5 to +27.7 ps at SS and -9.4 to +9.0 ps at FF from the top's mean (`make clock-skew` passes) | run 035 |
+| bank read latency, all 32 macros | 7 cycles, equal | 7 cycles for every macro | run 035, `doc/read_table.rst` |
+| static IR drop, lane / packer / top | 1.0% / 1.0% / 2.0% | 0.26% / 0.18% / 0.98% | run 035 |
+| router DRC markers, lane / packer / top | 0 | 0 / 0 / 0 | run 035 |
+| utilization at floorplan, lane / packer | 53% / 52% | 52.95% / 52.05% | `make reports`, run 035 |
+| SLVT share per level | at most 25% | 0% at every level | `make reports`, run 035 |
+| outline (die area), lane / packer / top | goals 37,900 / 4,410 / 196,300 um2 | 37,873 / 4,363 / 196,234 um2 | run 035 |
+| top aspect ratio | at most 1.3:1 | 1.01:1 (440.75 x 445.23 um), goal `top_aspect` passes | run 035 |
+| lane aspect ratio | 0.5 to 2.0 | 0.81, goal `lane_aspect` passes | run 035 |
+| sign-off verdict, lane / packer / top | SIGNOFF PASS | PASS / PASS / PASS | run 035 |
+| `signoff run --release`, lane / packer / top | SIGNOFF PASS | PASS / PASS / PASS on release 1.1; not run on run 035 | run 031 |
+| synthesized cells, lane / packer / top own | 21,000 / 23,000 / 10,000 (estimates) | 48,723 / 11,734 / 15,141 | sign-off `size` figures, run 035 |
+| scan chains, flushed through every chain | at most 300 flops | 166 chains, pass (318 shifts) | `make scan-flush`, run 035 |
+| no control output unknown after reset | required | pass | `make xcheck`, run 035 |
 
 ## Release 1.1
 
@@ -109,34 +109,33 @@ finished block and early end record (commit f0ad553, run 033) and the crossings'
 (commits cfccca3 and 641378c, run 033). Each change after the first was reviewed again
 (`doc/design_review.rst`, U1 to U6, E5 to E7, C1 and C2). Release 1.1 (run 031) gives SIGNOFF PASS at every
 level, and `signoff run --release` passes at every level, on the RTL before the last three changes. On the
-current RTL (run 033) the packer gives SIGNOFF PASS, and every own check but flat timing passes. The
+current RTL every level gives SIGNOFF PASS (packer run 033, lane run 034, top run 035), and every own check
+but flat timing passes (run 035). The
 steady-state rate of 4100-byte frames is checked by the bench and met (23.94 raw bytes a cycle), and the
 crossings never answer a request twice in 48,960 swept core resets each (`make cdc-bench`).
 
 Open:
 
-- Sign-off of the current RTL. Run 033's packer passes. Its lane misses port skew at SS by 4.3 ps: the last
-  flops of scan chains 9 and 10, which drive `scan_out` and are timed as ports in functional mode, sat on
-  the lane's latest clock leaves beside the SRAMs, 52.3 ps from the port registers' mean against 48.0 ps
-  (`signoff/pending`). Run 034 moves every chain end that lies more than 20 ps from the mean after the
-  clock tree (`flow/scan/scan_ends.tcl`); its lane is routed and repaired, with no sign-off and no top
-  built on it yet. The top of run 033 passes every check of its own. The scripts of earlier post-route
-  repairs are all queries on the database and serve the new layout as they are, so none has been set aside.
-- Flat timing (`signoff/pending`), run 033: setup -6.0 ps at SS on 6 endpoints from `eg_ready` into the
-  egress byte-count registers, and the registers on four top-partition edges clocked 30.7 to 48.8 ps apart
-  at SS against the plan's 30 ps. Both come from the partitions' clock offsets. The top's post-route repair
-  sets each partition's offset with delay buffers at its clock pin, judged at FF, where the lanes of run 033
-  were 17 to 24 ps early; the same buffers make lanes 1 and 3 about 20 ps late at SS. That also moves the
-  flat reference register (the one nearest the mean of all levels' registers) about 57 ps after the top's
-  own mean, which costs the `eg_ready` paths the margin that the top's own sign-off finds (+12.5 ps). The
-  repair's choice of offsets has to weigh both corners, which it does not yet. With the 16 output clock gates of
-  run 032 these paths have +12.5 ps at the top's own sign-off, against +2.5 ps in release 1.1. Earlier attempts are listed in
-  `signoff/pending` and the run records (runs 022 to 032).
+- Flat timing (`signoff/pending`), run 035: setup -9.2 ps at SS on 24 endpoints from `eg_ready` into the
+  egress byte-count, last and valid registers and the 16 output gate enables. The top's own sign-off meets
+  the same paths with +9.6 ps. Flat timing counts the port budget from the register nearest the mean of all
+  levels' registers, and the partitions end 8.5 to 27.7 ps after the top's mean at SS while within 9.4 ps
+  of it at FF, so that reference sits about 19 ps after the top's own. The delay buffers that set each
+  partition's clock offset scale 15.5 to 10.0 ps between SS and FF, unlike the partitions' and the top's
+  trees, so one buffer flavour cannot place the partitions at both corners; buffers of a faster flavour
+  (SLVT) would move SS about twice as much as FF, and the top does not load SLVT cells yet. Run 035 did
+  close the edges themselves: every top-partition and packer-lane edge now lies within 30 ps at SS (run 033:
+  four edges at 30.7 to 48.8 ps), after the clock offsets were judged against the top registers on each
+  edge instead of the top's mean. Earlier attempts are listed in `signoff/pending` and the run records
+  (runs 022 to 035).
+- Release 1.2: the layouts of runs 033 to 035 were built stage by stage, and the top's global route used the
+  first version of the offset choice. One `make signoff` from a clean checkout of this commit has not run,
+  nor `signoff run --release` on any level.
 - Mutants neither caught nor proved: lane 12 and top 4 (two mutations of one row-assembly mask comparison,
   which leave stale bytes after a block's last byte in its last encoded row, bytes that the packer's funnel
   overwrites with the checksum word), and top 22 (no reset on the core's request synchronizer of the status
   crossing, which only changes when the core arms after a reset while the request is low). The sign-off's own
-  mutant check still counts the proved ones as survivors. Its bars pass (CI on 515f090).
+  mutant check still counts the proved ones as survivors. Its bars pass (CI on 52c2944).
 - The top bench never withdraws a configuration copy, so the top's coverage misses three branches of
   `rtl/lfa_cfg_cdc.sv`, which `make cdc-bench` reaches.
 - The four-state check starts both resets together. A core that leaves reset before the APB side has seen
