@@ -156,9 +156,51 @@ been 15.5 to 18.3 ps early at FF against the top's mean (budget 15 ps), and by t
 flat reference would have sat about 10 ps earlier. Delay buffers of one flavour cannot serve both
 corners here. A BUFx4f adds 15.5 ps at SS and 10.0 ps at FF, while the partitions end 4 to 33 ps later at
 SS than at FF against the top's mean (lanes 0 and 2 about 4 ps, lanes 1 and 3 about 21 ps, the packer
-33 ps). A pad of the SLVT flavour instead of the LVT one moves a partition about 4.0 ps earlier at SS and
-1.8 ps at FF (Liberty tables at 20 ps input slew and 2.9 fF), which is the lever left. The top does not
-load SLVT cells today, and this has not been tried.
+33 ps). A pad of the SLVT flavour instead of the LVT one moves SS more than FF, which is the lever left.
+
+A read-only probe on this run's final database, with the SLVT buffer's LEF and Liberty read in, swapped
+every pad in front of each partition clock pin to ``BUFx4f_ASAP7_75t_SL`` and measured each partition
+against the top's mean on the extracted routes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - pads
+     - SS before / after
+     - FF before / after
+     - per pad, SS / FF
+   * - ``u_lane0``
+     - 1
+     - +8.5 / +4.7 ps
+     - +4.5 / +3.2 ps
+     - -3.8 / -1.2 ps
+   * - ``u_lane1``
+     - 6
+     - +11.7 / -5.7 ps
+     - -9.4 / -14.6 ps
+     - -2.9 / -0.9 ps
+   * - ``u_lane2``
+     - 1
+     - +13.5 / +9.6 ps
+     - +9.0 / +7.8 ps
+     - -3.9 / -1.2 ps
+   * - ``u_lane3``
+     - 6
+     - +13.9 / -3.7 ps
+     - -7.4 / -12.7 ps
+     - -2.9 / -0.9 ps
+   * - ``u_packer``
+     - 6
+     - +27.7 / +10.8 ps
+     - -5.3 / -10.3 ps
+     - -2.8 / -0.8 ps
+
+Weighted by register counts, that moves the mean of all registers at SS from about 11.6 ps to about 1.8
+ps after the top's mean, about half of the 19 ps that ``eg_ready`` loses in flat timing, with every
+partition still within 15 ps at FF. The top loads no SLVT cell today, so using this needs the buffer in
+the top's cell lists and the choice of flavour in the offset step, and a top built again; it has not been
+tried in a build.
 
 Not run in this record: ``signoff run --release`` on any level, and a top built in one go from commit
 262f957, whose global-route step would choose other pads (all five partitions +1 in round 1, from the
