@@ -11,16 +11,19 @@ module oxpecker_lfa_xcheck_tb;
   localparam int REPORT_LIMIT = 20;
 
   // clocks and resets
-  // pclk starts a third of a period late, so that its edges never meet clk's.
+  // pclk starts a third of a period late, so that its edges never meet clk's. With +pclk_start_ns=N it
+  // starts N ns later still, so the core leaves reset while the APB side has not yet seen its own.
   logic clk = 1'b0;
   logic pclk = 1'b0;
   logic rst_n = 1'b0;
   logic presetn = 1'b0;
+  int pclk_start_ns = 0;
 
   always #(CLK_PERIOD_NS / 2.0) clk = !clk;
 
   initial begin
-    #(PCLK_PERIOD_NS / 3.0);
+    void'($value$plusargs("pclk_start_ns=%d", pclk_start_ns));
+    #(PCLK_PERIOD_NS / 3.0 + pclk_start_ns);
     forever #(PCLK_PERIOD_NS / 2.0) pclk = !pclk;
   end
 

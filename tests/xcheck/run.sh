@@ -48,10 +48,17 @@ grep -v 'sorry: constant selects in always_\* processes' "$work/compile.log"
 [ $status -eq 0 ] || fail "iverilog exited with $status (see $work/compile.log)"
 
 # simulate
-timeout 1800 vvp -n "$work/xcheck.vvp" > "$work/sim.log" 2>&1
-status=$?
-cat "$work/sim.log"
-[ $status -eq 0 ] || fail "vvp exited with $status"
-verdict=$(grep -E '^XCHECK (PASS|FAIL)' "$work/sim.log" | tail -n 1)
-[ -n "$verdict" ] || fail "the testbench printed no verdict"
-[ "$verdict" = "XCHECK PASS" ] || exit 1
+# Both resets from time zero, then pclk 200 ns late, so that the core runs before the APB side is reset.
+failed=0
+for start in 0 200; do
+  log=$work/sim_pclk_$start.log
+  echo "xcheck: pclk starts $start ns late"
+  timeout 1800 vvp -n "$work/xcheck.vvp" +pclk_start_ns=$start > "$log" 2>&1
+  status=$?
+  cat "$log"
+  [ $status -eq 0 ] || fail "vvp exited with $status (pclk $start ns late)"
+  verdict=$(grep -E '^XCHECK (PASS|FAIL)' "$log" | tail -n 1)
+  [ -n "$verdict" ] || fail "the testbench printed no verdict (pclk $start ns late)"
+  [ "$verdict" = "XCHECK PASS" ] || failed=1
+done
+exit $failed

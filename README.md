@@ -62,7 +62,7 @@ Liberty and are estimates.
 | `signoff run --release`, lane / packer / top | SIGNOFF PASS | PASS / PASS / PASS on release 1.1; not run on run 035 | run 031 |
 | synthesized cells, lane / packer / top own | 21,000 / 23,000 / 10,000 (estimates) | 48,723 / 11,734 / 15,141 | sign-off `size` figures, run 035 |
 | scan chains, flushed through every chain | at most 300 flops | 166 chains, pass (318 shifts) | `make scan-flush`, run 035 |
-| no control output unknown after reset | required | pass | `make xcheck`, run 035 |
+| no control output unknown after reset | required | pass, with both resets at once and with `pclk` 200 ns late | `make xcheck`, CI |
 
 ## Release 1.1
 
@@ -138,8 +138,11 @@ Open:
   mutant check still counts the proved ones as survivors. Its bars pass (CI on 52c2944).
 - The top bench never withdraws a configuration copy, so the top's coverage misses three branches of
   `rtl/lfa_cfg_cdc.sv`, which `make cdc-bench` reaches.
-- The four-state check starts both resets together. A core that leaves reset before the APB side has seen
-  its own reset would see an unknown request; this has not been simulated.
+- The four-state check runs with both resets from time zero and again with `pclk` starting 200 ns late,
+  so that the core leaves reset before the APB side has seen its own; no control output is unknown in
+  either. Icarus takes an unknown `if` condition as false, so an unknown request that could reach a control
+  output only through such a condition is not shown: taking out the core-side request synchronizer's reset,
+  its high reset value or its arming did not make the second case fail.
 - 600-byte and 800-byte frames run at 10.3 and 12.5 raw bytes a cycle against 15 and 18 from the plan's
   throughput model. The specification gives no rate below 4096-byte frames, and the cause has not been
   analysed.
