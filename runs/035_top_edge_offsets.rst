@@ -198,9 +198,19 @@ against the top's mean on the extracted routes:
 
 Weighted by register counts, that moves the mean of all registers at SS from about 11.6 ps to about 1.8
 ps after the top's mean, about half of the 19 ps that ``eg_ready`` loses in flat timing, with every
-partition still within 15 ps at FF. The top loads no SLVT cell today, so using this needs the buffer in
-the top's cell lists and the choice of flavour in the offset step, and a top built again; it has not been
-tried in a build.
+partition still within 15 ps at FF. The same swap was then timed flat: a copy of the top's final netlist with those 20 pads changed to
+the SLVT cell, with the same parasitics (the cells share their pins), through ``flow/flat/flat_timing.py
+--results oxpecker_lfa=COPY``::
+
+   Mode   Corner  Setup WNS  Setup TNS  Setup misses  Hold WNS  Hold TNS  Hold misses
+   func   slow    +0.9       0.0        0             +29.1     0.0       0
+   func   fast    +145.8     0.0        0             -1.3      -9.1      13
+
+``eg_ready`` meets setup by 0.9 ps, every edge stays within 30 ps at SS (-24.4 to +22.1 ps), and 13
+packer-to-top paths into the egress slice register miss hold at FF by up to 1.3 ps, which the top's own
+post-route repair sees and would mend with delay cells. The top loads no SLVT cell today, so using this
+needs the buffer in the top's cell lists and GDS, the choice of flavour in the offset step, and a top built
+again; it has not been tried in a build, and 0.9 ps leaves no margin for the differences a build brings.
 
 Not run in this record: ``signoff run --release`` on any level, and a top built in one go from commit
 262f957, whose global-route step would choose other pads (all five partitions +1 in round 1, from the
