@@ -122,8 +122,10 @@ Open:
   levels' registers, and the partitions end 8.5 to 27.7 ps after the top's mean at SS while within 9.4 ps
   of it at FF, so that reference sits about 19 ps after the top's own. The delay buffers that set each
   partition's clock offset scale 15.5 to 10.0 ps between SS and FF, unlike the partitions' and the top's
-  trees, so one buffer flavour cannot place the partitions at both corners; buffers of a faster flavour
-  (SLVT) would move SS about twice as much as FF, and the top does not load SLVT cells yet. Run 035 did
+  trees, so one buffer flavour cannot place the partitions at both corners. With those buffers as SLVT
+  cells, flat timing of a copy of run 035's netlist meets `eg_ready` by 0.9 ps, with 13 packer-to-top hold
+  misses of up to 1.3 ps at FF that the top's repair would mend; the top does not load SLVT cells yet, and
+  no build has tried it. Run 035 did
   close the edges themselves: every top-partition and packer-lane edge now lies within 30 ps at SS (run 033:
   four edges at 30.7 to 48.8 ps), after the clock offsets were judged against the top registers on each
   edge instead of the top's mean. Earlier attempts are listed in `signoff/pending` and the run records
