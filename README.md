@@ -32,7 +32,7 @@ packer of run 033 (`runs/033_mends_rebuild.rst`), the lane of run 034 (`runs/034
 top of run 035 (`runs/035_top_edge_offsets.rst`; global route with the scripts of commit ce5f66e, post-route
 repair with those of commit 262f957), each judged by `signoff run signoff/NAME.toml`, with `make own-checks`
 and `make flat-timing` on the same databases. Rows marked run 031 come from release 1.1
-(`runs/031_release_1_1.rst`), and rows marked CI from `.ci/run` in a clean clone of commit 52c2944, whose RTL
+(`runs/031_release_1_1.rst`), and rows marked CI from `.ci/run` in a clean clone of commit d79304b, whose RTL
 and testbench are those of this commit. SRAM paths rest on the SRAM's typical-only
 Liberty and are estimates.
 
@@ -137,7 +137,7 @@ Open:
   which leave stale bytes after a block's last byte in its last encoded row, bytes that the packer's funnel
   overwrites with the checksum word), and top 22 (no reset on the core's request synchronizer of the status
   crossing, which only changes when the core arms after a reset while the request is low). The sign-off's own
-  mutant check still counts the proved ones as survivors. Its bars pass (CI on 52c2944).
+  mutant check still counts the proved ones as survivors. Its bars pass (CI on d79304b).
 - The top bench never withdraws a configuration copy, so the top's coverage misses three branches of
   `rtl/lfa_cfg_cdc.sv`, which `make cdc-bench` reaches.
 - The four-state check runs with both resets from time zero and again with `pclk` starting 200 ns late,
