@@ -250,8 +250,9 @@ own-checks: scan-flush xcheck reports check-floorplan clock-skew
 # flat timing of the whole chip from every level's final netlist and parasitics, and the
 # bank read table it writes
 .PHONY: flat-timing
+FLAT_RUN ?= make flat-timing
 flat-timing:
-	$(PYTHON) flow/flat/flat_timing.py --out $(BUILD_DIR)/flat --table doc/read_table.rst
+	$(PYTHON) flow/flat/flat_timing.py --out $(BUILD_DIR)/flat --table doc/read_table.rst --run "$(FLAT_RUN)"
 
 # The chains are flushed on the final databases, or on another stage with CHECK_STAGE=3_place.
 CHECK_STAGE ?= 6_final

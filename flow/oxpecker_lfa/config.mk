@@ -25,24 +25,39 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch_sides.tcl
 # partition views
 LANE_RESULTS ?= $(LFA_ROOT)/build/lfa_lane/results/asap7/lfa_lane/base
 PACKER_RESULTS ?= $(LFA_ROOT)/build/lfa_packer/results/asap7/lfa_packer/base
-export ADDITIONAL_LEFS = $(LANE_RESULTS)/lfa_lane.lef $(PACKER_RESULTS)/lfa_packer.lef
+export ADDITIONAL_LEFS = $(LANE_RESULTS)/lfa_lane.lef $(PACKER_RESULTS)/lfa_packer.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 export ADDITIONAL_LIBS = $(LANE_RESULTS)/lfa_lane_slow.lib $(PACKER_RESULTS)/lfa_packer_slow.lib
 
 # The GDS streams in each partition's own layout.
 LANE_GDS ?= $(LANE_RESULTS)/6_final.gds
 PACKER_GDS ?= $(PACKER_RESULTS)/6_final.gds
-export ADDITIONAL_GDS = $(LANE_GDS) $(PACKER_GDS)
+export ADDITIONAL_GDS = $(LANE_GDS) $(PACKER_GDS) $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
 # cells and corners
 # The clock gate wrapper names an LVT cell, so LVT comes first and gives the flops.
 export ASAP7_USE_VT = LVT RVT
 export CORNER = WC
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_RESULTS)/lfa_lane_slow.lib $(PACKER_RESULTS)/lfa_packer_slow.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_RESULTS)/lfa_lane_fast.lib $(PACKER_RESULTS)/lfa_packer_fast.lib
+
+# The SLVT buffers serve the delay pads at the partition clock pins, whose flavour the
+# global-route balance and the post-route repair choose (clock_latency.tcl). Synthesis
+# reads LIB_FILES without them, and the flow's own repairs may not use any SLVT cell: the
+# platform sets DONT_USE_CELLS, so the level's list overrides it. The post-route repair
+# may still swap a cell on a failing setup path to SLVT (common/eco.tcl).
+SLVT_BUFFERS = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_SLVT_$(1)_nldm_220122.lib.gz
+override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_SL
+export DONT_USE_CELLS
+
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(call SLVT_BUFFERS,SS) $(LANE_RESULTS)/lfa_lane_slow.lib $(PACKER_RESULTS)/lfa_packer_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(call SLVT_BUFFERS,FF) $(LANE_RESULTS)/lfa_lane_fast.lib $(PACKER_RESULTS)/lfa_packer_fast.lib
 
 # The typical corner serves only the top's own timing view.
-export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(LANE_RESULTS)/lfa_lane_typical.lib $(PACKER_RESULTS)/lfa_packer_typical.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(call SLVT_BUFFERS,TT) $(LANE_RESULTS)/lfa_lane_typical.lib $(PACKER_RESULTS)/lfa_packer_typical.lib
+
+# Flat timing takes its port reference from the register mean of all levels, so the pad
+# choice weighs each partition by the registers in its final netlist.
+export PARTITION_NETLISTS = lfa_lane=$(LANE_RESULTS)/6_final.v lfa_packer=$(PACKER_RESULTS)/6_final.v
 
 # floorplan
 export CORE_MARGIN = 0.54

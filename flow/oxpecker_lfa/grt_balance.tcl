@@ -6,10 +6,9 @@ source [file join [file dirname [info script]] clock_latency.tcl]
 # The tree was balanced on placement parasitics, with clock wires estimated on M5. On the
 # global routes the top's own trees come out slower than that estimate, and unevenly, so
 # each partition is set again against the top registers on its edges and against the
-# packer, by delay buffers added at its clock pin or removed from there.
+# packer, by delay buffers added at its clock pin or removed from there, of the flavour that
+# also keeps the register mean of all levels near its aim at SS and FF (clock_latency.tcl).
 set block [ord::get_db_block]
-set pad_cell BUFx4f_ASAP7_75t_L
-set added 0
 
 set partitions [lmap inst [$block getInsts] {
   expr {[[$inst getMaster] isBlock] ? $inst : [continue]}
@@ -28,35 +27,34 @@ detailed_placement {*}[env_var_or_empty LEGALIZE_ARGS]
 
 estimate_parasitics -global_routing
 lassign [::edge_offsets $partitions $edges] offsets latencies
+set registers [::register_counts $partitions]
 ::report_offsets 611 before $partitions $edges $offsets $latencies
+::report_reference 615 before $latencies $registers
 
 # Each change to the netlist goes inside an incremental global route, or the parasitics
 # of the routes no longer match it (EST-0104).
 foreach round {1 2} {
-  set removable [dict create]
+  set flavours [dict create]
   foreach inst $partitions {
-    dict set removable [$inst getName] [llength [::pin_pads [$inst findITerm clk]]]
+    dict set flavours [$inst getName] [lmap name [::pin_pads [$inst findITerm clk]] { ::pad_flavour $name }]
   }
-  set counts [::pad_counts $offsets $latencies $removable $packer]
-  utl::info FLW 614 "round $round: delay buffers at the partition clock pins $counts"
-  if { [llength [lsearch -all -exact -not [dict values $counts] 0]] == 0 } {
+  lassign [::pad_choice $offsets $latencies $flavours $registers $packer] chains key present_key predicted
+  utl::info FLW 614 [format "round %d: pads and flavour at the partition clock pins %s (key %s, present %s; reference predicted %+.1f ps at SS, %+.1f at FF)" \
+    $round $chains $key $present_key {*}$predicted]
+  set changed 0
+  foreach inst $partitions {
+    lassign [dict get $chains [$inst getName]] pads flavour
+    if { $pads != [llength [dict get $flavours [$inst getName]]] || ($flavour ne "" && [lsort -unique [dict get $flavours [$inst getName]]] ne [list $flavour] && $pads > 0) } {
+      set changed 1
+    }
+  }
+  if { !$changed } {
     break
   }
 
   global_route -start_incremental
   foreach inst $partitions {
-    set count [dict get $counts [$inst getName]]
-    set pin [$inst findITerm clk]
-    lassign [$pin getAvgXY] -> x y
-    for { set index 0 } { $index < $count } { incr index } {
-      insert_buffer -net [[$pin getNet] getName] -load_pins [get_pins [$inst getName]/clk] \
-        -buffer_cell $pad_cell -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name clock_pad_route_$added
-      incr added
-    }
-    foreach name [lrange [::pin_pads $pin] 0 [expr {-$count - 1}]] {
-      remove_buffers $name
-    }
+    ::set_pads $inst {*}[dict get $chains [$inst getName]] clock_pad_route
   }
   detailed_placement {*}[env_var_or_empty LEGALIZE_ARGS]
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_clock_balance.rpt
@@ -64,6 +62,7 @@ foreach round {1 2} {
   lassign [::edge_offsets $partitions $edges] offsets latencies
 }
 ::report_offsets 612 after $partitions $edges $offsets $latencies
+::report_reference 616 after $latencies $registers
 
 # hold margin at the partition edges
 # Paths that start or end at a partition are held to 15 ps of hold slack at SS and FF, 10 ps
@@ -88,8 +87,8 @@ foreach load $edge_loads {
   set iterm [sta::sta_to_db_pin $pin]
   lassign [$iterm getAvgXY] -> x y
   insert_buffer -net [[$iterm getNet] getName] -load_pins $pin -buffer_cell HB1xp67_ASAP7_75t_L \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name edge_hold_$added
-  incr added
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name edge_hold_$::pad_added
+  incr ::pad_added
 }
 set_dont_use [get_lib_cells HB1xp67_ASAP7_75t_*]
 utl::info FLW 613 "[llength $edge_loads] partition edge endpoints under $edge_margin ps of hold slack got a delay cell"
