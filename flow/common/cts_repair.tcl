@@ -197,7 +197,9 @@ estimate_parasitics -placement
 # The kit's delay cells are barred from logic and freed here for hold repair only. Each
 # gives several buffers' worth of delay on the inputs, whose hold budget starts at the
 # mean clock edge.
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+# Hold delay cells of the LVT and RVT flavours only: the top also loads SLVT buffers, for its
+# partition clock pads alone.
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
 repair_timing_helper
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 

@@ -124,14 +124,15 @@ set mend_margin [expr {[env_var_exists_and_non_empty ECO_HOLD_MARGIN] ? $::env(E
 # A swap leaves every pin and wire in place, while the resizer's own moves, even those it
 # takes back, leave the nets they touched without wires, which then need a detailed route
 # over the whole level. So the slowest swappable cell of the worst path goes one flavor
-# faster until the path meets the setup margin. The enable stays held for this, because
+# faster until the path meets the setup margin, to a flavour that the session has a
+# Liberty view of (the top has the SLVT LEF of every cell but Liberty of its buffers only). The enable stays held for this, because
 # the flow's constraints leave it free and it is no functional path.
 proc ::faster_master { master } {
   set name [$master getName]
   foreach {slower faster} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
     if { [string match *$slower $name] } {
       set other [[ord::get_db] findMaster [string range $name 0 end-[string length $slower]]$faster]
-      if { $other ne "NULL" } {
+      if { $other ne "NULL" && [get_lib_cells -quiet [$other getName]] ne "" } {
         return $other
       }
     }
@@ -199,7 +200,9 @@ repair_design_helper
 # and left setup -8.0 ps after the detailed route.
 set ::env(SKIP_GATE_CLONING) 1
 repair_timing_helper -setup -skip_buffering
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+# Hold delay cells of the LVT and RVT flavours only: the top also loads SLVT buffers, for its
+# partition clock pads alone.
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
 repair_timing_helper -hold
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 

@@ -21,7 +21,9 @@ repair_design_helper
 
 # setup and hold
 estimate_parasitics -global_routing
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+# Hold delay cells of the LVT and RVT flavours only: the top also loads SLVT buffers, for its
+# partition clock pads alone.
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
 repair_timing_helper
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 ::reroute_changes congestion_post_repair_timing.rpt

@@ -81,7 +81,7 @@ foreach dir {-from -to} {
 }
 set edge_loads [lsort -unique $edge_loads]
 global_route -start_incremental
-unset_dont_use [get_lib_cells HB1xp67_ASAP7_75t_*]
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R}]
 foreach load $edge_loads {
   set pin [get_pins $load]
   set iterm [sta::sta_to_db_pin $pin]

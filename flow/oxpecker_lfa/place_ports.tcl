@@ -74,4 +74,7 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 162 "$buffered partition outputs with loads over 60 um away buffered at their pins."
 
+# The stock detailed placement step reads no list of cells barred from repair, and the top
+# loads SLVT buffers for its partition clock pads only, so they are barred here.
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 source [file join [file dirname [info script]] .. common place_repair.tcl]
