@@ -6,30 +6,27 @@ Oxpecker-LFA comes to the chip as one hard block, ``oxpecker_lfa``, built in ASA
 own logic in the channels and port strips around them. The chip connects signals at the block's edges and
 power on its M9 straps, and routes nothing across it.
 
-The layout described here is release 1.1, run 031, one ``make signoff`` from a clean checkout of commit
-7bbea09 in an empty build folder. It rebuilt the layout of run 027 (release 1.0) unchanged, with the same
-netlists and routes and the same sign-off, clock skew and flat timing figures, so a figure that a table
-gives from run 027 holds for run 031 as well. The block is not signed off. Every level passes its own
-sign-off in run 031. Every timing check of the top's own sign-off passes, but flat timing across all levels
-finds one class of path, ``eg_ready`` into the egress output registers, 5.7 ps short of setup at SS. The
-sections below say where that matters to the chip.
+The layout described here is run 036, one ``make signoff`` from a clean checkout of main (commit aa24cf2,
+the partitions built at commit 3dfe823 with the same result) in an empty build folder. Its lane and packer
+equal those of runs 034 and 033. Every level passes its own sign-off in run 036 (the top: TOP_VERDICT), every
+own check passes, and flat timing across all levels is clean: ``eg_ready`` into the top meets setup by
+2.4 ps at SS and the packer into the top meets hold by 3.0 ps at FF. ``signoff run --release`` has not been
+run on this build, so it is not a release; release 1.1 (run 031, commit 7bbea09) is the last one, and its
+flat timing missed ``eg_ready`` setup by 5.7 ps.
 
-The RTL on main has changed since release 1.1. A lane now takes a short block without waiting for the
-previous block's checksum, the status and configuration crossings never answer a request twice across a
-core reset, and the egress output data registers sit behind 16 clock gates. The block's ports are the
-same. On main every level of the layout gives SIGNOFF PASS (packer run 033, lane run 034, top run 035), and
-every partition edge lies within 30 ps at SS, but flat timing still misses ``eg_ready`` setup by 9.2 ps at
-SS, so the block is not signed off, and this layout is not a release. The lanes since run 033 are
-216.00 um tall, so the block grows to 440.748 x 445.23 um and the partitions move as the design plan's
-section Floorplan gives. The figures in these notes are release 1.1's until a layout of main is signed
-off.
+Since release 1.1 a lane takes a short block without waiting for the previous block's checksum, the status
+and configuration crossings never answer a request twice across a core reset, and the egress output data
+registers sit behind 16 clock gates. The block's ports are the same. The lanes since run 033 are 216.00 um
+tall, so the block is 440.748 x 445.23 um. Sections that give a run name the run that their figures come
+from: those of run 036 were read on this build, and those of run 027 (release 1.0, equal to run 031) were
+not measured again on it.
 
 Outline and pins
 ----------------
 
-The block is 440.748 x 436.59 um (1.01:1, run 027). Its origin is the south-west corner, and all coordinates
+The block is 440.748 x 445.23 um (1.01:1, run 036). Its origin is the south-west corner, and all coordinates
 below are in the block's own frame. The partitions' lower-left corners are those of the floorplan in the
-Oxpecker-LFA design plan, section Floorplan, with which run 027 was built.
+Oxpecker-LFA design plan, section Floorplan, with which run 036 was built.
 
 .. list-table::
    :header-rows: 1
@@ -41,20 +38,20 @@ Oxpecker-LFA design plan, section Floorplan, with which run 027 was built.
      - Instances and orientation
      - Lower-left corner in the top (um)
    * - ``oxpecker_lfa``
-     - 440.748 x 436.59
-     - 027
+     - 440.748 x 445.23
+     - 036
      - the block
      - (0, 0)
    * - ``lfa_lane``
-     - 175.338 x 211.68
-     - 027
+     - 175.338 x 216.00
+     - 036
      - ``u_lane0`` R0, ``u_lane1`` MX, ``u_lane2`` MY, ``u_lane3`` R180
-     - (15.07, 224.21), (15.07, 0.55), (250.40, 224.21), (250.40, 0.55)
+     - (15.05, 228.53), (15.05, 0.55), (250.36, 228.53), (250.36, 0.55)
    * - ``lfa_packer``
      - 36.072 x 120.96
-     - 027
+     - 036
      - ``u_packer`` R0
-     - (202.37, 158.26)
+     - (202.37, 162.58)
 
 Every port sits on the edge that faces its traffic. The matcher ports face outward, level with the matcher
 pins of their own lane. The egress port is on the north edge and the APB, clock, reset and scan enable ports

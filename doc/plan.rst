@@ -205,7 +205,11 @@ every partition edge see the same mean arrival. Each partition builds its own tr
 target. The top's branches drift apart on the routes, and its registers on a partition's edges need not
 follow its mean, so after global and after detailed routing each partition clock pin gets delay buffers
 added or taken out against the top registers on that partition's edges and, for a lane, against the
-packer, within 30 ps at SS, and then against the top's mean as far as the edge budget below allows. The SRAM clock pins hang on the lane's register tree about 60 ps early, because the SRAM's 50 ps hold
+packer, within 30 ps at SS, and then against the top's mean as far as the edge budget below allows. The
+buffers at one pin are all LVT or all SLVT. An SLVT buffer adds less delay at SS for its delay at FF than an
+LVT one, so the choice of flavour also holds the register mean of the whole block, from which its port
+budgets are counted, within a few ps of the top's own mean at both corners; the lanes hold nearly four fifths of
+the block's registers, so that mean follows them. The SRAM clock pins hang on the lane's register tree about 60 ps early, because the SRAM's 50 ps hold
 time would otherwise cost several hold buffers on each of its 264 inputs.
 
 Clock gates come in two kinds at the top. The FIFO's entry gates and the slice gate each drive a tree of

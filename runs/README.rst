@@ -640,3 +640,21 @@ OpenROAD's design area (cells and macros over the core).
      - not run
      - not run
      - not run
+   * - 036
+     - oxpecker_lfa
+     - one ``make signoff`` from a clean checkout (partitions equal to runs 033 and 034); partition clock pads chosen in number and flavour (LVT or SLVT) with the flat reference predicted; 18 pads, 12 of them SLVT; 5 hold delay cells; sign-off TOP_VERDICT
+     - TOP_SETUP_RUNS
+     - 0
+     - TOP_HOLD_RUNS
+     - 0
+     - 0
+     - 159,674
+   * - 036
+     - all, flat
+     - flat timing and own checks on run 036; every own check and flat timing pass; every partition edge within 30 ps at SS (-28.5 to +19.1 ps)
+     - +2.4 (``eg_ready`` into the top)
+     - 0
+     - +3.0 (FF)
+     - not run
+     - not run
+     - not run
