@@ -8,9 +8,9 @@ power on its M9 straps, and routes nothing across it.
 
 The layout described here is run 036, one ``make signoff`` from a clean checkout of main (commit aa24cf2,
 the partitions built at commit 3dfe823 with the same result) in an empty build folder. Its lane and packer
-equal those of runs 034 and 033. Every level passes its own sign-off in run 036 (the top: TOP_VERDICT), every
+equal those of runs 034 and 033. Every level passes its own sign-off in run 036 (SIGNOFF PASS), every
 own check passes, and flat timing across all levels is clean: ``eg_ready`` into the top meets setup by
-2.4 ps at SS and the packer into the top meets hold by 3.0 ps at FF. ``signoff run --release`` has not been
+2.4 ps at SS and the worst hold path, ``scan_in[153]`` into the top, meets hold by 3.0 ps at FF. ``signoff run --release`` has not been
 run on this build, so it is not a release; release 1.1 (run 031, commit 7bbea09) is the last one, and its
 flat timing missed ``eg_ready`` setup by 5.7 ps.
 
@@ -227,18 +227,20 @@ tree builder clocks the top's own registers, and the five partition clock pins a
 own, balanced against those registers on the mean of SS and FF. ``pclk`` enters on the same stretch of edge
 and reaches only the APB slave and its side of the two clock domain crossings.
 
-The top's registers see ``clk`` with a mean insertion delay of 472.5 ps at SS and 296.0 ps at FF, with 43.2 ps
-and 39.3 ps between the earliest and the latest register. The 151 ``pclk`` registers see ``pclk`` with a
-mean insertion delay of 73.2 ps at SS and 43.0 ps at FF, within 4.1 ps and 4.5 ps of each other. These are
-``make clock-skew`` figures on run 027's final databases with extracted parasitics (the ``pclk`` line was
-added to the report after the run and read on the same databases). The hand-off Liberty view of the top
-carries the tree in its clock pin's ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which a
-chip-level tree builder can balance against.
+The top's registers see ``clk`` with a mean insertion delay of 506.8 ps at SS and 322.8 ps at FF, with 36.6 ps
+and 46.8 ps between the earliest and the latest register. The 160 ``pclk`` registers see ``pclk`` with a
+mean insertion delay of 74.8 ps at SS and 44.0 ps at FF, within 2.8 ps of each other. These are
+``make clock-skew`` figures on run 036's final databases with extracted parasitics. The hand-off Liberty
+view of the top carries the tree in its clock pin's ``min_clock_tree_path`` and ``max_clock_tree_path``
+arcs, which a chip-level tree builder can balance against.
 
 Inside the block the partitions' registers see the clock with the top's own. Each partition's register
-arrival is its clock pin's arrival plus the mean register latency that its own views give (lane 237.6 ps at
-SS and 152.1 ps at FF, packer 282.6 ps and 167.6 ps). ``make clock-skew`` in run 027 gives the offsets below,
-against the top's mean and the plan's limits of 30 ps at SS and 15 ps at FF.
+arrival is its clock pin's arrival plus the mean register latency that its own views give (lane 260.5 ps at
+SS and 158.9 ps at FF, packer 282.6 ps and 167.6 ps). Each partition clock pin is fed through delay buffers
+whose number and flavour the top's flow chose after routing: six LVT buffers at ``u_lane1``, six SLVT
+buffers at ``u_lane3`` and at ``u_packer``, none at ``u_lane0`` and ``u_lane2``. They are the block's only
+SLVT cells. ``make clock-skew`` in run 036 gives the offsets below, against the top's mean and the plan's
+limits of 30 ps at SS and 15 ps at FF.
 
 .. list-table::
    :header-rows: 1
@@ -248,14 +250,16 @@ against the top's mean and the plan's limits of 30 ps at SS and 15 ps at FF.
      - Partitions from the top's mean (ps)
      - Status
    * - SS
-     - ``u_lane0`` +3.8, ``u_lane1`` +10.9, ``u_lane2`` +9.1, ``u_lane3`` -1.3, ``u_packer`` +14.3
+     - ``u_lane0`` -12.5, ``u_lane1`` +12.3, ``u_lane2`` -8.5, ``u_lane3`` -4.4, ``u_packer`` +10.5
      - passes
    * - FF
-     - ``u_lane0`` +5.9, ``u_lane1`` -0.1, ``u_lane2`` +10.1, ``u_lane3`` -5.6, ``u_packer`` -7.4
+     - ``u_lane0`` -6.9, ``u_lane1`` -9.2, ``u_lane2`` -2.8, ``u_lane3`` -13.3, ``u_packer`` -10.6
      - passes
 
-Flat timing across all levels (run 027) agrees: the registers on either side of every partition edge lie
-within 27.9 ps of each other at SS, and every path across a partition edge meets setup and hold.
+Flat timing across all levels (run 036) agrees: the registers on either side of every partition edge lie
+within 28.5 ps of each other at SS, every path across a partition edge meets setup and hold, and the
+register mean of all levels, from which the port budgets count, lies about 2.3 ps after the top's own mean
+at SS and 5.6 ps before it at FF.
 
 Port budgets
 ------------
@@ -268,9 +272,10 @@ port at the same time as the block's own registers, and any offset between the t
 The hand-off constraints give each port delay against the register nearest that mean at every corner.
 
 Of the 930.6 ps that the period leaves after setup uncertainty, the plan keeps about 500 ps inside the block
-for a matcher path and 306.6 ps for an egress path. Slack in the table is from flat timing of run 027 (every
-level's netlist with the joined parasitics of the partition edges), setup at SS and hold at FF. Where the
-table says met, the top's sign-off of run 027 passed the item and flat timing does not split it out.
+for a matcher path and 306.6 ps for an egress path. Slack in the table is from flat timing of run 036 (every
+level's netlist with the joined parasitics of the partition edges), setup at SS and hold at FF, as the worst of
+all ports into or out of a level. Where the table says met, the top's sign-off of run 036 passed the item and
+flat timing does not split it out.
 
 .. list-table::
    :header-rows: 1
@@ -286,14 +291,14 @@ table says met, the top's sign-off of run 027 passed the item and flat timing do
      - ``clk``
      - 432
      - 5,000
-     - +32.2 ps into the lanes, +89.8 ps out of them
-     - +6.3 ps into the lanes, +66.3 ps out of them
+     - +9.8 ps into the lanes, +35.3 ps out of them
+     - +12.8 ps into the lanes, +66.3 ps out of them
    * - egress
      - ``clk``
      - 624
      - 5,000
-     - -5.7 ps from ``eg_ready``, +118.6 ps at the outputs
-     - +10.8 ps from ``eg_ready``, +43.7 ps at the outputs
+     - +2.4 ps from ``eg_ready``, +125.1 ps at the outputs
+     - at least +3.0 ps from ``eg_ready`` (the worst input into the top), +44.4 ps at the outputs
    * - APB
      - ``pclk``
      - 5,000
@@ -319,16 +324,14 @@ table says met, the top's sign-off of run 027 passed the item and flat timing do
      - not timed
      - not timed
 
-The ``eg_ready`` misses lie on 12 egress output registers at SS (worst ``eg_data[117]``). Flat timing counts
-the budget from the register nearest the mean of every level's registers, which the lanes dominate and which
-sits about 8 ps later at SS than the mean of the top's own registers. The top's own sign-off counts from a
-register near the top's mean and meets the same paths (``eg_data[117]`` setup +2.5 ps at SS, and hold +8.4 ps at FF on
-``eg_data[199]``). The chip should treat ``eg_ready`` as 5.7 ps short of its setup budget at SS
-until the block is repaired, or give it an input delay of 618 ps. The output figures are the worst of the top's output
-ports.
+``eg_ready`` has the least margin: it meets setup by 2.4 ps at SS into ``eg_bytes[1]`` in flat timing, and
+by 7.7 ps in the top's own sign-off. Flat timing counts the budget from the register nearest the mean of
+every level's registers, which the lanes dominate; in run 036 it sits about 2.3 ps later at SS than the mean
+of the top's own registers (in release 1.1 about 8 ps, where flat timing missed by 5.7 ps). The output
+figures are the worst of the top's output ports.
 
 The registers at the ports must also sit close to the mean, because the budgets assume it. Sign-off allows
-48.0 ps, and the port registers of run 027 pass it (sign-off's ``port_skew_ns`` figure is 25.8 ps).
+48.0 ps, and the port registers of run 036 pass it (sign-off's ``port_skew_ns`` figure is 24.0 ps).
 
 The shipped constraints carry these timing exceptions in both modes, with the reasons that the block's own
 constraints give.

@@ -117,7 +117,7 @@ Flat timing
 -----------
 
 ``flow/flat/flat_timing.py`` on this build's final netlists and parasitics (first run beside the top's
-sign-off into ``build/flat036_early``, then by ``make signoff`` itself) passed every check::
+sign-off into ``build/flat036_early``, then by ``make signoff`` itself, with the same report) passed every check::
 
    Mode   Corner  Setup WNS  Setup TNS  Setup misses  Hold WNS  Hold TNS  Hold misses
    func   slow    +2.4       0.0        0             +29.0     0.0       0
@@ -129,7 +129,8 @@ sign-off into ``build/flat036_early``, then by ``make signoff`` itself) passed e
      every check passed
 
 The worst setup path is still ``eg_ready`` into the top (ports to top +2.4 ps at SS; run 035: -9.2 ps on
-24 endpoints), and the worst hold path the packer into the top at FF (+3.0 ps; run 035 +3.4 ps). The mean
+24 endpoints). The worst hold path at FF is ``scan_in[153]`` into an egress entry register's scan input
+(+3.0 ps), then the packer into the top (+3.2 ps; run 035 +3.4 ps). The mean
 register arrivals at SS were top 506.8 ps, packer 520.8 ps and lanes 498.0, 525.4, 502.3 and 507.4 ps, so
 the register mean of all levels lay about +2.3 ps after the top's at SS (run 035: about +16.5 ps), against
 the -1.3 ps that the repair predicted; at FF it lay about -5.6 ps from the top's (predicted -7.0 ps).
@@ -162,4 +163,82 @@ the -1.3 ps that the repair predicted; at FF it lay about -5.6 ps from the top's
 Every edge lies within the 30 ps window; the packer and lane 0 are 1.5 ps inside it. The bank read latency
 is 7 cycles for all 32 macros (``doc/read_table.rst``).
 
-SIGNOFF_RESULTS
+Sign-off
+--------
+
+``make signoff`` ran ``signoff run`` on each partition beside the top's build and on the top after it.
+Every level gives SIGNOFF PASS: the lane (28 passed) and the packer (27 passed) with the same figures as
+runs 034 and 033, and the top::
+
+   PASS  drc          3 of 3 items passed, 3538 s
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS oxpecker_lfa: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+``lock`` is not applicable in the fresh clone because no locked copy lies beside it; it passes in the
+project's checkout and in ``.ci/run``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top sign-off
+     - run 035
+     - run 036
+   * - verdict
+     - PASS
+     - PASS
+   * - worst setup at SS
+     - +3.7 ps (``scan_out[105]``, functional mode); ``eg_ready`` +9.6 ps
+     - +7.7 ps (``eg_ready`` into ``eg_bytes[1]``); outputs +25.2 ps (``scan_out[41]``)
+   * - worst hold at FF
+     - +8.6 ps
+     - +6.8 ps (``scan_in[153]`` into an egress entry register's scan input)
+   * - port skew (worst corner)
+     - 23.8 ps
+     - 24.0 ps
+   * - static IR drop, worst rail
+     - 0.98%
+     - 0.98%
+   * - die area, wire length
+     - 196,234 um2, 247,681 um
+     - 196,234 um2, 247,758 um
+   * - SLVT cells
+     - none
+     - 12 (the SLVT clock pads)
+
+Own checks
+----------
+
+``make own-checks`` passed: the scan flush (166 chains, 318 shifts), the four-state check (both cases),
+utilization (lane 52.95%, packer 52.05%), SLVT share (lane and packer 0%, top 0.06%: its 12 SLVT pads of
+19,833 cells), the floorplan check and clock skew. The clock skew report places the partitions against the
+top's mean, within the plan's 30 ps at SS and 15 ps at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``u_lane0``
+     - ``u_lane1``
+     - ``u_lane2``
+     - ``u_lane3``
+     - ``u_packer``
+   * - SS
+     - -12.5 ps
+     - +12.3 ps
+     - -8.5 ps
+     - -4.4 ps
+     - +10.5 ps
+   * - FF
+     - -6.9 ps
+     - -9.2 ps
+     - -2.8 ps
+     - -13.3 ps
+     - -10.6 ps
+
+The top's registers see ``clk`` at 506.8 ps at SS (36.6 ps between the earliest and the latest) and 322.8 ps
+at FF (46.8 ps).
+
+``make signoff`` took from 13:50 (the partitions) to 20:51, 7.0 hours, beside the other work of
+the session (a trial of the top to global route, probes and a CI run on the same machine).

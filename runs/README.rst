@@ -642,10 +642,10 @@ OpenROAD's design area (cells and macros over the core).
      - not run
    * - 036
      - oxpecker_lfa
-     - one ``make signoff`` from a clean checkout (partitions equal to runs 033 and 034); partition clock pads chosen in number and flavour (LVT or SLVT) with the flat reference predicted; 18 pads, 12 of them SLVT; 5 hold delay cells; sign-off TOP_VERDICT
-     - TOP_SETUP_RUNS
+     - one ``make signoff`` from a clean checkout (partitions equal to runs 033 and 034); partition clock pads chosen in number and flavour (LVT or SLVT) with the flat reference predicted; 18 pads, 12 of them SLVT; 5 hold delay cells; sign-off PASS
+     - +7.7 (``eg_ready`` into ``eg_bytes[1]``)
      - 0
-     - TOP_HOLD_RUNS
+     - +6.8 (FF)
      - 0
      - 0
      - 159,674

@@ -11,7 +11,7 @@ partitions with eight `fakeram7_64x256` SRAMs each, one `lfa_packer` partition a
 Main is built by run 036: one `make signoff` in a fresh clone with an empty build folder, the partitions at
 commit 3dfe823 and the top and every check at commit aa24cf2 (the partitions' scripts differ between the two
 only where they select the same cells; `runs/036_clean_build_pad_flavours.rst`). In it the lane and the packer
-give SIGNOFF PASS, the top gives TOP_VERDICT, every own check passes and flat timing across all levels is clean
+give SIGNOFF PASS, the top gives SIGNOFF PASS, every own check passes and flat timing across all levels is clean
 (setup +2.4 ps at SS, hold +3.0 ps at FF). `signoff run --release` has not been run on this build, so it is not
 a release. Release 1.1 (commit 7bbea09, run 031) remains the last release; its flat timing missed `eg_ready`
 setup by 5.7 ps.
@@ -46,23 +46,23 @@ estimates.
 | line and branch coverage | 90% (from RTL freeze) | lane and packer 100% and 100%, top 99.6% and 99.6% | sign-off `coverage`, CI |
 | testbench runs | all pass | all pass at every level | sign-off `bench`, CI |
 | mutants caught (all, control), lane / packer / top | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 / 28 of 30, 20 of 20 / 27 of 30, 18 of 20 | sign-off `mutants`, CI |
-| setup slack at SS, lane / packer / top (959.6 ps, OCV and uncertainty in) | at least 0 | +18.0 (SRAM write data, estimate) / +33.2 / TOP_SETUP | run 036 |
-| hold slack at FF, lane / packer / top | at least 0 | +10.2 / +6.6 / TOP_HOLD | run 036 |
-| slew at SS, lane / packer / top | at most 320 ps | TOP_SLEW | run 036 |
-| flat timing, func at SS and FF, shift | clean | clean: setup +2.4 ps at SS (`eg_ready` into the top; timed from the register nearest the mean of all levels' registers, about 2.3 ps after the top's own), hold +3.0 ps at FF (packer into the top); every path inside a level and across a partition edge met | `make flat-timing`, run 036 |
-| clock skew across partition edges (plan: 30 ps at SS, 15 ps at FF) | within | edge registers -1.9 to +19.1 ps apart (top and partitions) and -28.5 to -4.6 ps (packer and lanes) at SS (flat timing); SKEW_REPORT | run 036 |
+| setup slack at SS, lane / packer / top (959.6 ps, OCV and uncertainty in) | at least 0 | +18.0 (SRAM write data, estimate) / +33.2 / +7.7 ps (`eg_ready` into `eg_bytes[1]`; flat timing +2.4 ps) | run 036 |
+| hold slack at FF, lane / packer / top | at least 0 | +10.2 / +6.6 / +6.8 ps | run 036 |
+| slew at SS, lane / packer / top | at most 320 ps | pass at every level | run 036 |
+| flat timing, func at SS and FF, shift | clean | clean: setup +2.4 ps at SS (`eg_ready` into the top; timed from the register nearest the mean of all levels' registers, about 2.3 ps after the top's own), hold +3.0 ps at FF (`scan_in[153]` into a scan input of the top; the packer into the top +3.2 ps); every path inside a level and across a partition edge met | `make flat-timing`, run 036 |
+| clock skew across partition edges (plan: 30 ps at SS, 15 ps at FF) | within | edge registers -1.9 to +19.1 ps apart (top and partitions) and -28.5 to -4.6 ps (packer and lanes) at SS (flat timing); partition means -12.5 to +12.3 ps at SS and -13.3 to -2.8 ps at FF from the top's mean (`make clock-skew` passes) | run 036 |
 | bank read latency, all 32 macros | 7 cycles, equal | 7 cycles for every macro | run 036, `doc/read_table.rst` |
-| static IR drop, lane / packer / top | 1.0% / 1.0% / 2.0% | 0.26% / 0.18% / TOP_IR | run 036 |
+| static IR drop, lane / packer / top | 1.0% / 1.0% / 2.0% | 0.26% / 0.18% / 0.98% | run 036 |
 | router DRC markers, lane / packer / top | 0 | 0 / 0 / 0 | run 036 |
-| utilization at floorplan, lane / packer | 53% / 52% | UTIL | `make reports`, run 036 |
-| SLVT share per level | at most 25% | SLVT_SHARE | `make reports`, run 036 |
-| outline (die area), lane / packer / top | goals 37,900 / 4,410 / 196,300 um2 | 37,873 / 4,363 / TOP_DIE um2 | run 036 |
-| top aspect ratio | at most 1.3:1 | 1.01:1 (440.75 x 445.23 um), goal `top_aspect` TOP_ASPECT | run 036 |
+| utilization at floorplan, lane / packer | 53% / 52% | 52.95% / 52.05% | `make reports`, run 036 |
+| SLVT share per level | at most 25% | 0% / 0% / 0.06% (the top's 12 SLVT clock pads) | `make reports`, run 036 |
+| outline (die area), lane / packer / top | goals 37,900 / 4,410 / 196,300 um2 | 37,873 / 4,363 / 196,234 um2 | run 036 |
+| top aspect ratio | at most 1.3:1 | 1.01:1 (440.75 x 445.23 um), goal `top_aspect` passes | run 036 |
 | lane aspect ratio | 0.5 to 2.0 | 0.81, goal `lane_aspect` passes | run 036 |
-| sign-off verdict, lane / packer / top | SIGNOFF PASS | PASS / PASS / TOP_VERDICT | run 036 |
+| sign-off verdict, lane / packer / top | SIGNOFF PASS | PASS / PASS / PASS | run 036 |
 | `signoff run --release`, lane / packer / top | SIGNOFF PASS | PASS / PASS / PASS on release 1.1; not run on run 036 | run 031 |
-| synthesized cells, lane / packer / top own | 21,000 / 23,000 / 10,000 (estimates) | 48,723 / 11,734 / TOP_CELLS | sign-off `size` figures, run 036 |
-| scan chains, flushed through every chain | at most 300 flops | SCAN_FLUSH | `make scan-flush`, run 036 |
+| synthesized cells, lane / packer / top own | 21,000 / 23,000 / 10,000 (estimates) | 48,723 / 11,734 / 15,141 | sign-off `size` figures, run 036 |
+| scan chains, flushed through every chain | at most 300 flops | 166 chains, pass (318 shifts) | `make scan-flush`, run 036 |
 | no control output unknown after reset | required | pass, with both resets at once and with `pclk` 200 ns late | `make xcheck`, CI |
 
 ## Release 1.1
@@ -111,7 +111,7 @@ finished block and early end record (commit f0ad553, run 033) and the crossings'
 (`doc/design_review.rst`, U1 to U6, E5 to E7, C1 and C2). Release 1.1 (run 031) gives SIGNOFF PASS at every
 level, and `signoff run --release` passes at every level, on the RTL before the last three changes. On the
 current RTL, run 036 (one `make signoff` from a clean checkout) gives SIGNOFF PASS for the lane and the packer
-and TOP_VERDICT for the top, passes every own check, and its flat timing is clean (setup +2.4 ps at SS, hold
+and SIGNOFF PASS for the top, passes every own check, and its flat timing is clean (setup +2.4 ps at SS, hold
 +3.0 ps at FF, every partition edge within 30 ps at SS). The steady-state rate of 4100-byte frames is checked by
 the bench and met (23.94 raw bytes a cycle), and the crossings never answer a request twice in 48,960 swept
 core resets each (`make cdc-bench`). `signoff/pending` is empty.
@@ -122,8 +122,8 @@ Open:
 
 - Release 1.2: run 036 is the clean-checkout build of the current RTL, but `signoff run --release` has not
   run on any of its levels, and no commit is tagged for it.
-- Flat timing passes with little to spare: `eg_ready` into the top by 2.4 ps at SS, the packer into the top
-  by 3.0 ps hold at FF, and the packer and lane 0 edge 1.5 ps inside its 30 ps window (run 036). The pad
+- Flat timing passes with little to spare: `eg_ready` into the top by 2.4 ps at SS, `scan_in[153]` into the top
+  by 3.0 ps hold at FF and the packer into the top by 3.2 ps, and the packer and lane 0 edge 1.5 ps inside its 30 ps window (run 036). The pad
   choice predicts the flat reference from the partitions' views; on run 035 flat timing put it 4 to 6 ps
   later at SS, and the choice aims that much early (run 036: predicted -1.3 ps, flat about +2.3 ps). The aim
   rests on run 035's offset and is not derived from the views.
@@ -157,7 +157,7 @@ project's sign-off. Python packages are in `model/requirements.txt`.
 | `make ci` | the test command (`.ci/run` installs the Python packages and calls it): model tests, mutant proofs, the egress proof, the crossing benches, lock, design, bench, coverage and mutants at every level, the lane through detailed placement with the floorplan and scan check, signoff's early checks on the placed partitions and the synthesized top, and the four-state reset check, side by side under `make -k -j8`; about 22 minutes on 15 cores |
 | `make place` | all three levels through detailed placement, with the partitions' placed views for the top |
 | `make views` | both partitions to GDS and views, then the top on those views to GDS and views (about 3.6 hours on 15 cores, run 027; in run 036 the partitions took 3.5 hours and the top 2.2, beside other work) |
-| `make signoff` | `make views`, `signoff run` on each partition beside the top's build and on the top after it, the project's own checks and flat timing (about 5 hours on 15 cores, run 027; SIGNOFF_TIME in run 036) |
+| `make signoff` | `make views`, `signoff run` on each partition beside the top's build and on the top after it, the project's own checks and flat timing (about 5 hours on 15 cores, run 027; about 7.0 hours in run 036, beside other work) |
 | `make LEVEL-route`, `LEVEL-gds`, `LEVEL-views` | one level up to that stage |
 | `make LEVEL-eco`, `LEVEL-eco-again`, `LEVEL-trim-again` | the post-route repair on the detailed route, or again from the kept route, and the top's per-corner threshold-voltage trim after it; the levels in `ECO_LEVELS` (by default the lane, for threshold-voltage swaps that keep its route, and the top, where it also sets the partitions' clock offsets and mends short hold endpoints) include it in `LEVEL-route` and everything after it |
 | `make handoff` | the hand-off views of every level into `build/handoff/` (see `doc/integration.rst`) |
