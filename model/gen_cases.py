@@ -401,6 +401,32 @@ def write_meets_read():
     return frames, 0, 0
 
 
+def checksum_backlog():
+    """Every lane takes three 32-byte blocks that encode to 31 bytes and then a 4000-byte block, in one turn.
+
+    A 31-byte encoded copy leaves three words and three bytes for the checksum's tail rounds, the longest
+    work of the sequential finalizer, while the 32-byte raw copy needs only the avalanche. The encoded
+    checksum unit holds one block in its entry while it finishes another, so the third short block and the
+    first rows of the long block wait in the bank, and the long block's encoded rows fill row assembly's
+    ring. The encoder then stops with a chunk in its fetch stage. The raw rows of the long block go on into
+    the bank meanwhile, so the raw byte queue fills up to the row that the held chunk still reads. The long
+    block opens with 120 literals and an 8-byte match, and then every sequence copies 8 literals from the
+    start of a row and matches the other 24 bytes of it, so the held chunk reads one row while the
+    encoder's position is already in the next.
+    """
+    rng = new_rng(1014)
+    frames = []
+    for _ in range(NUM_LANES):
+        short = [designed_block(rng, [(literals, 6, 1)], 32) for literals in (1, 2, 3)]
+        rows = [(120, 8, rng.randint(1, 64))] + [(8, 24, rng.randint(1, 64)) for _ in range(120)]
+        frames.append(short + [designed_block(rng, rows, 4000)])
+    for frame in frames:
+        for block in frame[:3]:
+            if len(encode_block(block.raw, block.sequences)) != 31:
+                raise ValueError("a short block of checksum_backlog does not encode to 31 bytes")
+    return frames, 0, 0
+
+
 def full_lane():
     """Lane 0 holds four blocks while its encoder stops with a long literal run loaded but not yet sent.
 
@@ -439,6 +465,7 @@ CASES = {
     "after_reset": after_reset,
     "beat_counts": beat_counts,
     "write_meets_read": write_meets_read,
+    "checksum_backlog": checksum_backlog,
     "full_lane": full_lane,
 }
 
@@ -447,7 +474,8 @@ ERROR_CASES = ("violations", "lane_errors", "beat_counts")
 
 # cases that the bench plays right after another one in the same run, without a reset between them
 FOLLOWS = {"frames_800": "frames_600", "short_frames": "frames_800", "beat_counts": "short_frames",
-           "write_meets_read": "beat_counts", "full_lane": "write_meets_read"}
+           "write_meets_read": "beat_counts", "checksum_backlog": "write_meets_read",
+           "full_lane": "checksum_backlog"}
 
 
 def played_before(name):

@@ -1148,9 +1148,11 @@ module oxpecker_lfa_tb;
   // blocks carry raw_bytes fields that count other bytes than the lane keeps, and then with write_meets_read,
   // where the packer reads a long block of lane 0 while the lane writes the rows of the next one. Every port
   // of write_meets_read runs at full rate but for a few gaps on lane 0's raw stream. These let its hash catch
-  // up now and then, so that a short last row can follow a row that waits for a read. It ends with
-  // full_lane, during whose first 1,500 cycles eg_ready is held low, so that lane 0 fills up with blocks and
-  // its encoder stops with a long literal run loaded.
+  // up now and then, so that a short last row can follow a row that waits for a read. Next comes
+  // checksum_backlog, where the encoded copy's checksum falls behind the raw copy's on every lane and the
+  // raw byte queue fills up to the row that the stopped encoder still reads. It ends with full_lane, during
+  // whose first 1,500 cycles eg_ready is held low, so that lane 0 fills up with blocks and its encoder stops
+  // with a long literal run loaded.
   task automatic short_frames_run();
     int frames_so_far;
 
@@ -1178,6 +1180,8 @@ module oxpecker_lfa_tb;
     follow_run("write_meets_read", frames_so_far);
 
     u_matcher0.set_stalls(seed, 0, 0, 0, 0, 0, 0, 0);
+    follow_run("checksum_backlog", frames_so_far);
+
     ready_hold_low = 1500;
     follow_run("full_lane", frames_so_far);
   endtask
