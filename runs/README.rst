@@ -658,3 +658,12 @@ OpenROAD's design area (cells and macros over the core).
      - not run
      - not run
      - not run
+   * - 037
+     - all
+     - RTL (bench case ``checksum_backlog``, which fails the encoder mutant of ``rtl/lfa_encoder.sv`` line 389)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

@@ -14,7 +14,8 @@ only where they select the same cells; `runs/036_clean_build_pad_flavours.rst`).
 give SIGNOFF PASS, the top gives SIGNOFF PASS, every own check passes and flat timing across all levels is clean
 (setup +2.4 ps at SS, hold +3.0 ps at FF). `signoff run --release` has not been run on this build, so it is not
 a release. Release 1.1 (commit 7bbea09, run 031) remains the last release; its flat timing missed `eg_ready`
-setup by 5.7 ps.
+setup by 5.7 ps. Since run 036 the testbench has one more case, `checksum_backlog` (run 037), and the RTL and
+flow are unchanged, so run 036's sign-off ran the bench without that case.
 
 Since release 1.1, main carries three RTL changes: the egress output data registers behind 16 clock gates
 (run 032), a lane that no longer stalls a short block for the checksum of the block before it (commit
@@ -114,7 +115,9 @@ current RTL, run 036 (one `make signoff` from a clean checkout) gives SIGNOFF PA
 and SIGNOFF PASS for the top, passes every own check, and its flat timing is clean (setup +2.4 ps at SS, hold
 +3.0 ps at FF, every partition edge within 30 ps at SS). The steady-state rate of 4100-byte frames is checked by
 the bench and met (23.94 raw bytes a cycle), and the crossings never answer a request twice in 48,960 swept
-core resets each (`make cdc-bench`). `signoff/pending` is empty.
+core resets each (`make cdc-bench`). The `checksum_backlog` case fills the raw byte queue up to the row that a
+chunk held in the encoder's fetch stage still reads, which no case did before (run 037). `signoff/pending` is
+empty.
 Every post-route repair and trim step in the tree ran in run 036 as part of `make signoff`; no ECO script
 or metal patch is kept outside the build.
 
@@ -132,8 +135,11 @@ Open:
 - Mutants neither caught nor proved: lane 12 and top 4 (two mutations of one row-assembly mask comparison,
   which leave stale bytes after a block's last byte in its last encoded row, bytes that the packer's funnel
   overwrites with the checksum word), and top 22 (no reset on the core's request synchronizer of the status
-  crossing, which only changes when the core arms after a reset while the request is low). The sign-off's own
-  mutant check still counts the proved ones as survivors. Its bars pass (CI on aa24cf2).
+  crossing, which only changes when the core arms after a reset while the request is low), and lane 98 (the
+  encoder loads the first-cycle literal count of the sequence at the head of its queue in every cycle). The
+  `full_lane` case was written for lane 98 and does not catch it on the current RTL; that was not analysed
+  further. The sign-off's own mutant check still counts the proved ones as survivors. Its bars pass (CI on
+  aa24cf2 and run 037).
 - The top bench never withdraws a configuration copy, so the top's coverage misses three branches of
   `rtl/lfa_cfg_cdc.sv`, which `make cdc-bench` reaches.
 - The four-state check runs with both resets from time zero and again with `pclk` starting 200 ns late,
