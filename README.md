@@ -34,7 +34,7 @@ Each row names its run, and every run below is on the RTL of this commit. Rows m
 one `make signoff` of run 036 (`runs/036_clean_build_pad_flavours.rst`): `signoff run signoff/NAME.toml` on
 each level, `make own-checks` and `make flat-timing`, all on the databases that it built. Its lane and packer
 equal those of runs 034 and 033 byte for byte. Rows marked run 031 come from release 1.1
-(`runs/031_release_1_1.rst`), and rows marked CI from `.ci/run` in a clean clone of commit aa24cf2, whose RTL,
+(`runs/031_release_1_1.rst`), and rows marked CI from `.ci/run` in a clean clone of commit d6c2807, whose RTL,
 testbench and flow are those of this commit. SRAM paths rest on the SRAM's typical-only Liberty and are
 estimates.
 
@@ -139,7 +139,7 @@ Open:
   encoder loads the first-cycle literal count of the sequence at the head of its queue in every cycle). The
   `full_lane` case was written for lane 98 and does not catch it on the current RTL; that was not analysed
   further. The sign-off's own mutant check still counts the proved ones as survivors. Its bars pass (CI on
-  aa24cf2 and run 037).
+  d6c2807).
 - The top bench never withdraws a configuration copy, so the top's coverage misses three branches of
   `rtl/lfa_cfg_cdc.sv`, which `make cdc-bench` reaches.
 - The four-state check runs with both resets from time zero and again with `pclk` starting 200 ns late,
@@ -160,7 +160,7 @@ project's sign-off. Python packages are in `model/requirements.txt`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (`.ci/run` installs the Python packages and calls it): model tests, mutant proofs, the egress proof, the crossing benches, lock, design, bench, coverage and mutants at every level, the lane through detailed placement with the floorplan and scan check, signoff's early checks on the placed partitions and the synthesized top, and the four-state reset check, side by side under `make -k -j8`; about 22 minutes on 15 cores |
+| `make ci` | the test command (`.ci/run` installs the Python packages and calls it): model tests, mutant proofs, the egress proof, the crossing benches, lock, design, bench, coverage and mutants at every level, the lane through detailed placement with the floorplan and scan check, signoff's early checks on the placed partitions and the synthesized top, and the four-state reset check, side by side under `make -k -j8`; about 24 minutes on 15 cores (clean clone of d6c2807) |
 | `make place` | all three levels through detailed placement, with the partitions' placed views for the top |
 | `make views` | both partitions to GDS and views, then the top on those views to GDS and views (about 3.6 hours on 15 cores, run 027; in run 036 the partitions took 3.5 hours and the top 2.2, beside other work) |
 | `make signoff` | `make views`, `signoff run` on each partition beside the top's build and on the top after it, the project's own checks and flat timing (about 5 hours on 15 cores, run 027; about 7.0 hours in run 036, beside other work) |
